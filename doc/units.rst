@@ -31,7 +31,7 @@ Pipeline
 cycle     work                                                         unit
 ========  ===========================================================  ===============
 0         descriptor captured in the two-entry skid buffer             par_desc_skid
-1         context address (communicator) and weight address (flow)    par_lookup
+1         context address (communicator) and weight address (flow)     par_lookup
           to the macros; ``offset + length - 1`` precomputed
 2         context and weights registered                               par_lookup
 3         window indices, segment count ``n``, ``G``, early errors,    par_window_index

@@ -1,0 +1,361 @@
+Interface
+=========
+
+This page gives what you see at the pins of ``par``: every port, every format,
+the AHB register map, and the outcome wherever two requests meet on one
+address or resource. The function behind it is described in *Peer address
+resolver*. Every transfer happens at a rising edge of the port's clock at which
+its valid and ready are both high. The block takes no notice of a port's data
+unless that holds, so a sender may change or withdraw data that has not been
+taken.
+
+Ports
+-----
+
+=====================  ======  ===  ==============  =====  ==============================================
+port                   width   dir  clock           edge   use
+=====================  ======  ===  ==============  =====  ==============================================
+``desc_valid``         1       in   ``core_clk``    west   descriptor offered
+``desc_ready``         1       out  ``core_clk``    west   descriptor can be taken (from a flop)
+``desc_data``          128     in   ``core_clk``    west   descriptor
+``rel_valid``          1       out  ``core_clk``    west   a release this cycle (no ready)
+``rel_data``           32      out  ``core_clk``    west   release
+``segN_valid``         1       out  ``core_clk``    east   segment on port N, N = 0 to 7
+``segN_ready``         1       in   ``core_clk``    east   transport takes port N's segment
+``segN_data``          128     out  ``core_clk``    east   segment
+``cplN_valid``         1       in   ``core_clk``    east   completion on port N, N = 0 or 1
+``cplN_ready``         1       out  ``core_clk``    east   completion can be taken
+``cplN_data``          32      in   ``core_clk``    east   completion
+``ahb_hsel``           1       in   ``fabric_clk``  north  AHB-Lite slave select
+``ahb_haddr``          16      in   ``fabric_clk``  north  byte address
+``ahb_htrans``         2       in   ``fabric_clk``  north  transfer type
+``ahb_hwrite``         1       in   ``fabric_clk``  north  write
+``ahb_hsize``          3       in   ``fabric_clk``  north  transfer size
+``ahb_hready``         1       in   ``fabric_clk``  north  previous transfer complete
+``ahb_hwdata``         32      in   ``fabric_clk``  north  write data
+``ahb_hrdata``         32      out  ``fabric_clk``  north  read data
+``ahb_hreadyout``      1       out  ``fabric_clk``  north  slave ready
+``ahb_hresp``          1       out  ``fabric_clk``  north  0 OKAY, 1 ERROR
+``core_clk``           1       in                   north  core clock, 943 ps
+``core_rst_n``         1       in   asynchronous    north  core reset, active low
+``fabric_clk``         1       in                   north  fabric clock, 2 ns
+``fabric_rst_n``       1       in   asynchronous    north  fabric reset, active low
+``scan_en``            1       in   test            south  scan shift enable, 0 in functional mode
+``test_mode``          1       in   test            south  test mode, 0 in functional mode
+``scan_in``            16      in   test            south  scan chain inputs
+``scan_out``           16      out  test            south  scan chain outputs
+=====================  ======  ===  ==============  =====  ==============================================
+
+Every bus is a packed vector with bit 0 as its least significant bit. The
+segment ports stand on the east edge in path order, ``seg0`` at the north end,
+and the completion ports at its south end. ``HBURST``, ``HPROT`` and
+``HMASTLOCK`` are not ports, so a burst is served as a sequence of single
+transfers.
+
+Port timing
+^^^^^^^^^^^
+
+Delays are a share of the owning clock's period, counted from its rising edge.
+
+=====================================  ===============  ================
+ports                                  input delay      output delay
+=====================================  ===============  ================
+``desc_*``                             65% (613 ps)     65% (613 ps)
+``rel_*``                                               40% (377 ps)
+``segN_*``                             45% (424 ps)     45% (424 ps)
+``cplN_*``                             50% (471 ps)     50% (471 ps)
+``ahb_*``                              50% (1.0 ns)     50% (1.0 ns)
+every port in scan shift               50% of 10 ns     50% of 10 ns
+=====================================  ===============  ================
+
+Formats
+-------
+
+Descriptor
+^^^^^^^^^^
+
+===========  ==========  ======================================================
+bits         field       meaning
+===========  ==========  ======================================================
+[7:0]        comm        communicator, the context entry
+[23:8]       rank        destination rank
+[79:24]      offset      byte offset in the rank's address space (56 bits)
+[109:80]     length      chunk length in bytes
+[119:110]    flow        flow, 0 to 1,023
+[127:120]    reserved    must be zero (error 10 otherwise)
+===========  ==========  ======================================================
+
+Communicator context
+^^^^^^^^^^^^^^^^^^^^
+
+===========  ==============  ===================================================
+bits         field           meaning
+===========  ==============  ===================================================
+[0]          valid
+[11:1]       base            window-table index of the communicator's window 0
+[27:12]      ranks           rank count
+[31:28]      wpr             windows per rank, log2
+[37:32]      span            window span in bytes, log2 (12 to 47)
+[39:38]      page            remote page size: 0 is 4 KB, 1 is 64 KB, 2 is 2 MB,
+                             3 is illegal
+[47:40]      mask            path mask, bit ``p`` enables path ``p``
+[63:48]                      ignored
+===========  ==============  ===================================================
+
+The context is invalid when its valid bit is 0, its span is below 12 or above
+47, or its page code is 3.
+
+Path weights
+^^^^^^^^^^^^
+
+The weight of path ``p`` stands at bits ``[8p+7:8p]`` of the flow's 64-bit
+entry, as an unsigned 8-bit number.
+
+Window entry
+^^^^^^^^^^^^
+
+===========  ==========  ======================================================
+bits         field       meaning
+===========  ==========  ======================================================
+[0]          valid
+[8:1]        generation  copied into every segment of the window
+[56:9]       base        remote base address, aligned to the page size
+[88:57]      length      window length in bytes from the window's start
+[120:89]     key         remote key
+[126:121]    device      device ID
+[127]                    ignored
+===========  ==========  ======================================================
+
+Segment
+^^^^^^^
+
+===========  ==========  ======================================================
+bits         field       meaning
+===========  ==========  ======================================================
+[47:0]       address     remote address
+[69:48]      length      segment length in bytes
+[101:70]     key         window's remote key
+[107:102]    device      window's device ID
+[115:108]    generation  window's generation
+[125:116]    flow        descriptor's flow
+[126]        first       first segment of its chunk
+[127]        last        last segment of its chunk
+===========  ==========  ======================================================
+
+Completion
+^^^^^^^^^^
+
+===========  ==========  ======================================================
+bits         field       meaning
+===========  ==========  ======================================================
+[9:0]        flow
+[31:10]      count       segments completed (zero changes nothing)
+===========  ==========  ======================================================
+
+Release
+^^^^^^^
+
+===========  ==========  ======================================================
+bits         field       meaning
+===========  ==========  ======================================================
+[9:0]        flow
+[10]         error       0 for a drain, 1 for an error
+[14:11]      code        0 for a drain, else the error code
+[31:15]                  zero
+===========  ==========  ======================================================
+
+Codes 1 to 10 reject a chunk, in the priority order given in *Peer address
+resolver*, section Resolution. Code 11 reports a completion underflow.
+
+Descriptor and segment ports
+----------------------------
+
+``desc_ready`` is low during a core reset and the clearing walk, for one cycle
+when the configuration logic needs a bubble, and while the pipeline is full.
+Each accepted chunk ends in exactly one of two ways: its ``n`` segments leave
+on the segment ports, or one error release leaves on the release port.
+
+A segment stays on ``segN_data`` with ``segN_valid`` high until it is taken,
+and ``segN_ready`` may change in any cycle. The segments of one flow leave one
+port in segment order within a chunk and in chunk order. The order across
+ports, and between flows, is free. A chunk's segments can leave before the
+completions of its earlier chunks return.
+
+Completion and release ports
+----------------------------
+
+A completion for flow ``f`` with count ``k`` lowers the flow's count by ``k``.
+When the count reaches zero and a completion took part, one drain release
+``{f, 0, 0}`` is sent. A completion that would take the count below zero
+leaves it at zero, sets ``STATUS`` bit 1, writes ``f`` into
+``UNDERFLOW_FLOW``, and sends an error release ``{f, 1, 11}`` unless the count
+was already zero. The count saturates at ``2^24 - 1`` and never wraps.
+
+``cplN_ready`` is low when port N's four-entry queue is full, during a core
+reset and the clearing walk, and when the release queue has no room for three
+more entries. At most one release is sent a cycle, and the engine must take it.
+
+A chunk is admitted when its flow's count is below ``LIMIT``, and its count
+then grows by ``n``. With ``LIMIT`` at 0 no chunk is admitted, and the first
+chunk holds the pipeline until ``LIMIT`` is raised.
+
+AHB-Lite slave
+--------------
+
+The slave serves word accesses only (``ahb_hsize`` = 2 and ``ahb_haddr[1:0]`` =
+0). IDLE and BUSY transfers get a zero-wait OKAY. Every NONSEQ or SEQ transfer
+to the block is one access. An access to a core-side address crosses to the
+core clock and inserts wait states until the core has served it, so a write's
+OKAY means that the write has taken effect. The number of wait states is not
+part of the interface.
+
+An ERROR response takes two cycles: ``ahb_hresp`` is 1 with
+``ahb_hreadyout`` low, then 1 with ``ahb_hreadyout`` high. These get ERROR:
+
+* a size other than a word, or a misaligned address,
+* an unmapped address,
+* any mapped address while the core is in reset or in its clearing walk.
+
+A write to a read-only register is ignored and gets OKAY.
+
+Register map
+^^^^^^^^^^^^
+
+====================  ==================  ======  ==============  ============================================
+byte address          name                access  reset value     contents
+====================  ==================  ======  ==============  ============================================
+0x0000 to 0x07FF      context table       R/W     cleared         entry ``c`` at ``8c``, word ``w`` at
+                                                                  ``+4w`` (w = 0, 1)
+0x1000 to 0x2FFF      weight table        R/W     not reset       flow ``f`` at ``0x1000 + 8f``, word ``w`` at
+                                                                  ``+4w`` (w = 0, 1)
+0x4000                ``LIMIT``           R/W     0x00FF_FFFF     count limit
+0x4004                ``STATUS``          R/W1C   0x0000_0001     status
+0x4008                ``UNDERFLOW_FLOW``  RO      0x0000_0000     flow of the last underflow
+0x400C                ``ID``              RO      ``F``           build parameters
+0x8000 to 0xFFFF      window table        R/W     cleared         window ``i`` at ``0x8000 + 16i``, word ``w``
+                                                                  at ``+4w`` (w = 0 to 3)
+====================  ==================  ======  ==============  ============================================
+
+Every other address is unmapped. Word ``w`` of an entry holds entry bits
+``[32w+31:32w]``. "Cleared" means that the clearing walk writes the whole entry
+to zero after a core reset. The weights keep their contents through a reset and
+are undefined after power-up. The reset values of the registers are those that
+the first readable access returns after a core reset.
+
+=========================  ======  ==========  ======================================================
+register and bits          access  reset       meaning
+=========================  ======  ==========  ======================================================
+``LIMIT[23:0]``            R/W     0xFFFFFF    a chunk is admitted while its flow's count is below it
+``LIMIT[31:24]``           RO      0
+``STATUS[0]``              RO      1           core ready
+``STATUS[1]``              R/W1C   0           sticky underflow, cleared by writing 1
+``STATUS[31:2]``           RO      0
+``UNDERFLOW_FLOW[9:0]``    RO      0           flow of the most recent underflow
+``UNDERFLOW_FLOW[31:10]``  RO      0
+``ID[3:0]``                RO      F           the built ``SPLIT_FANOUT``, 3 to 6
+``ID[31:4]``               RO      0
+=========================  ======  ==========  ======================================================
+
+``STATUS[0]`` reads 1 whenever the read succeeds, because the core is ready.
+To wait for the end of a core reset, read ``STATUS`` until the response is
+OKAY.
+
+Table access
+^^^^^^^^^^^^
+
+The slave keeps one staging register per table: one word for the context
+table, one for the weights and three for the window table. A write to any word
+but an entry's last one stores that word in staging. A write to the last word
+(word 1 of a context or weight entry, word 3 of a window entry) writes the
+whole entry at once, from the staged words and this word, to the entry that the
+last word addresses. The staging is per table, not per entry: write an entry's
+words in one sequence with the last word last, because a write to another entry
+of the same table replaces the staged words. Staged words are undefined after a
+fabric reset.
+
+A table read fetches the whole entry and returns the addressed word. It does
+not see staged words.
+
+Ordering and collisions
+-----------------------
+
+====================================  ==================================================================
+requests that meet                    outcome
+====================================  ==================================================================
+a table write and chunks that read    A chunk reads each entry whole, never a mix of old and new words.
+the same entry                        A chunk accepted after the write's OKAY uses the new entry. A chunk
+                                      accepted before it uses the old or the new entry, depending on
+                                      whether its read came first. A chunk reads the context and weights
+                                      three cycles before its windows, so it can see a new context with
+                                      old windows: quiesce a communicator's chunks before you rewrite its
+                                      windows.
+a table write and a stream of         The chunk reads have priority. After eight cycles of waiting,
+chunk reads of the same macro         ``desc_ready`` falls for one cycle and the write is served.
+the admit and completions on one      One write merges them: ``new = old + n - k0 - k1``, saturated as
+counter row                           above, with at most one release for each flow of the row. The admit
+                                      decision compares the count before this cycle's completions.
+two completions on one bank, other    Served in successive cycles. The order between the two ports is
+rows                                  free, and the counts and releases of each flow are the same either
+                                      way.
+a completion and a stream of admits   The admits have priority until the completion has waited 16 cycles
+on one bank, other rows               at its queue head. The next admit to that bank then waits one cycle.
+the three sources of the release      Taken in one cycle in this order: the release caused by port 0's
+queue                                 completion, the one caused by port 1's completion, the one of a
+                                      rejected chunk. Releases leave one a cycle in that order, after all
+                                      those of earlier cycles.
+a ``LIMIT`` write and a held chunk    The held chunk compares with the new limit from the cycle after the
+                                      write is served. The write never waits for the chunk.
+a ``STATUS[1]`` clear and an          The underflow wins and the bit stays set. ``UNDERFLOW_FLOW`` takes
+underflow in the same cycle           the new flow.
+AHB access during a core reset or     ERROR on every mapped address. An access that was waiting for the
+the clearing walk                     core when the core reset began ends with ERROR, and a table write
+                                      in it may or may not have reached the macro before the walk clears
+                                      it.
+AHB transfer while ``fabric_rst_n``   Ignored, with ``ahb_hreadyout`` high. The master must not start a
+is low                                transfer then.
+AHB transfer in the first cycle       Served: the slave inserts wait states until its synchronized reset
+after ``fabric_rst_n`` rises          has ended.
+====================================  ==================================================================
+
+Resets
+------
+
+Both reset pins are asynchronous inputs, active low, and reach the logic
+through two-flop synchronizers in each clock domain, so both clocks must run
+while a reset is applied. Hold each reset low for at least four
+``fabric_clk`` cycles (8 ns). The logic of each domain leaves reset two to
+three of its cycles after the pin rises.
+
+Core reset alone
+^^^^^^^^^^^^^^^^
+
+All core state is cleared and the clearing walk runs for 256 ``core_clk``
+cycles after the synchronized reset ends. Until the walk ends, ``desc_ready``,
+``cpl0_ready`` and ``cpl1_ready`` are low, ``segN_valid`` and ``rel_valid`` are
+low, and every mapped AHB address gets ERROR. The walk zeroes every context
+entry, every window entry and every counter word, including the round-robin
+position. ``LIMIT`` returns to 0xFFFFFF, ``STATUS[1]`` and ``UNDERFLOW_FLOW``
+to 0. The weights and the slave's staging keep their contents.
+
+Chunks, segments and releases in the block are abandoned. Reset transport and
+the collective engine with the core, or apply the core reset only when they
+are idle: completions for segments issued before a core reset are not
+supported. A descriptor offered in the first cycle after the walk ends is
+accepted, and is rejected with code 1 until its context is loaded.
+
+Fabric reset alone
+^^^^^^^^^^^^^^^^^^
+
+The AHB slave and its side of the crossing are cleared, and ``ahb_hreadyout``
+is high while ``fabric_rst_n`` is low. The core side completes or drops the
+access that it holds as a whole. Traffic on the descriptor, segment,
+completion and release ports continues unchanged, and the tables and registers
+keep their contents.
+
+Test mode
+---------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at
+1 the reset pins act on the logic directly, bypassing the synchronizers. With
+``scan_en`` at 1 every flop shifts from ``scan_in`` to ``scan_out`` on sixteen
+chains of at most 800 flops, each on one clock.

@@ -1,0 +1,654 @@
+Peer address resolver
+=====================
+
+The peer address resolver ``par`` turns all-reduce chunk descriptors from the
+collective engine into transport segments. For each chunk it looks up the
+communicator and the destination rank's memory windows, cuts the chunk at
+window and page boundaries, gives each segment a path by weighted round robin,
+and hands the segments to transport on eight per-path ports. It counts the
+outstanding segments of every flow and tells the engine when a flow has
+drained.
+
+The 800 Gb/s NIC holds two instances, one for each 400G transmit pipe. The
+block is one flat ASAP7 level placed by the NIC as a hard macro. It runs at
+1.06 GHz (``core_clk``, 943 ps), takes table loads over an AHB-Lite slave on a
+500 MHz fabric clock, and holds about 48,000 cells and 17 SRAM macros at the
+planned split fan-out of 4.
+
+This page is the specification and the implementation plan. You find the
+ports, the bit formats, the register map and the outcome of colliding requests
+in *Interface*, and the module boundaries and unit interfaces in *Units and
+their interfaces*.
+
+Data flow
+---------
+
+A descriptor enters on the west edge. Its communicator addresses the context
+table and its flow addresses the path weights. The context gives the base of
+the communicator's windows, so the block can compute the chunk's window
+indices and read every touched window in one pass. The splitter cuts the chunk
+into segments, up to ``SPLIT_FANOUT`` (F) a cycle, and the segments cross a
+crossbar into eight port queues on the east edge. Transport returns
+completions on two ports at the south end of the east edge. The counters turn
+them into releases, which leave on the west edge.
+
+The block holds these memories:
+
+=====================  ======================  =====  ===========================  ======================
+table                  macro                   count  contents                     entry ``x`` sits in
+=====================  ======================  =====  ===========================  ======================
+communicator context   ``fakeram_256x64``      1      256 contexts of 64 bits      row ``x``
+path weights           ``fakeram_256x64``      4      1,024 flows, 8 weights each  macro ``x[9:8]``,
+                                                                                   row ``x[7:0]``
+window table           ``fakeram_256x128``     8      2,048 windows of 128 bits    bank ``x[2:0]``,
+                                                                                   row ``x[10:3]``
+flow counters          ``fakeregfile_128x64``  4      1,024 words of 32 bits       bank ``x[1:0]``,
+                                                                                   row ``x[8:2]``,
+                                                                                   half ``x[9]``
+=====================  ======================  =====  ===========================  ======================
+
+Eight consecutive windows sit in eight different banks, so the up to eight
+windows of one chunk never meet in one bank. The window and context macros
+are single-port and have no write mask. The counter macros have one read and
+one write port and a bit write mask.
+
+Formats
+-------
+
+The bit positions of the descriptor, the three tables, the segment, the
+completion and the release are given in *Interface*, section Formats. One
+format is internal. Each flow's counter word holds its count of outstanding
+segments and its round-robin position:
+
+=======  =============  ===================================================
+bits     field          use
+=======  =============  ===================================================
+[23:0]   count          segments admitted and not yet completed
+[31:24]  position       calendar slot of the flow's next segment
+=======  =============  ===================================================
+
+Half 0 of a counter row is macro bits [31:0] and half 1 is bits [63:32]. A
+write of one flow uses the write mask to leave the other half unchanged. The
+clearing walk after a core reset sets every word to zero.
+
+Resolution
+----------
+
+The context gives the window-table base, the rank count, the windows per rank
+as a power of two (``wpr``), the window span as a power of two and the remote
+page size (4 KB, 64 KB or 2 MB). Window boundaries fall at multiples of the
+span and page boundaries at multiples of the page size, so every cut falls at a
+multiple of the grain ``G = min(span, page size)``.
+
+For a chunk with ``last = offset + length - 1`` (57 bits):
+
+* the first and last windows in rank space are ``w0 = offset >> span_log2``
+  and ``w1 = last >> span_log2``,
+* window ``k`` of the rank is global window ``base + (rank << wpr) + k``,
+  computed without wrap,
+* the segment count is ``n = (last >> log2 G) - (offset >> log2 G) + 1``.
+
+Segment ``j`` (``0 <= j < n``) starts at rank-space offset ``s_j``, which is
+``offset`` for ``j = 0`` and ``((offset >> log2 G) + j) << log2 G`` otherwise.
+It ends at ``min(s_(j+1), offset + length)``. Its window is
+``s_j >> span_log2``, and its remote address is that window's base plus
+``s_j mod span``, a 48-bit add that wraps. The key, device ID and generation
+come from its window and the flow from the descriptor. The first segment has
+its first flag set and segment ``n - 1`` its last flag.
+
+Every touched window is checked before any segment of the chunk is issued. A
+chunk that fails gets exactly one error release with the first code that
+applies in this table, no segment and no counter change:
+
+====  ===============================================================================
+code  the chunk is rejected when
+====  ===============================================================================
+1     the context is invalid: valid bit 0, span log2 below 12 or above 47, or page
+      code 3
+2     the length is zero
+3     the rank is not below the rank count
+4     the chunk runs past the rank's windows (``w1 >= 2^wpr``)
+5     the chunk touches more than eight windows (``w1 - w0 >= 8``)
+6     the index of the last window is 2,048 or more
+7     no path is left (the weights under the path mask sum to zero)
+8     a touched window is invalid
+9     a touched window is shorter than the part of the chunk that it holds
+10    the reserved byte is not zero
+====  ===============================================================================
+
+For code 9, window ``k`` must reach ``(last mod span) + 1`` bytes when
+``k = w1`` and the whole span otherwise, compared at full width. Code 11 comes
+only from the counters (a completion underflow). The reserved byte travels with
+the chunk to the window checks so that a later change can compare it with the
+window generation in the same stage.
+
+Path choice
+-----------
+
+Every flow follows its own weights, and no path state is shared between flows.
+The position in the flow's counter word is read with the count. When a chunk
+of ``n`` segments is admitted, segment ``j`` takes calendar slot
+``q = (position + j) mod 256`` and the position advances by ``n``.
+
+The slot is spread over the 256-entry calendar as ``h = bit-reverse8(q)``.
+With ``T`` the sum of the weights under the path mask (a cleared mask bit
+zeroes that path's weight) and ``C(p)`` the sum of the masked weights of the
+paths below ``p``, the segment takes the path ``p`` with
+``C(p) <= (h * T) >> 8 < C(p) + w(p)``.
+
+Because 256 consecutive slots give every value of ``h`` once, path ``p``
+receives ``256 w(p) / T`` of a flow's 256 consecutive segments to within one.
+With equal weights on 2, 4 or 8 paths under the mask, any 2, 4 or 8
+consecutive segments of a flow take different paths.
+
+Splitter and lanes
+------------------
+
+A chunk of ``n`` segments leaves the splitter as ``ceil(n / F)`` groups of up
+to F consecutive segments, one group a cycle, and stays in stage 5 while its
+groups are produced. The held bank registers feed every group, so the earlier
+stages stall and the macros stay free. A rejected chunk yields a single group
+with no lanes and its error code.
+
+There are F lanes. Each lane has two slots: the stage 7 register (A) and the
+lane register (B). The path is computed between A and B. Lane ``i`` moves from
+A into B when its B slot is empty or issues in that cycle, and A takes the next
+admitted group once every lane has moved.
+
+Each cycle, every path grants at most one B lane: the oldest valid B lane for
+that path, if the path's port has a credit. A lane loaded earlier is older, and
+lanes loaded in the same cycle are ordered by segment index. An F x F age
+matrix keeps the order. A lane whose path repeats an older lane's path, or
+whose port has no credit, waits alone while the others issue. A waiting lane
+always goes before any lane refilled after it, so no segment can be overtaken
+without limit.
+
+Within a chunk the segments of one flow leave a port in segment order, and
+chunks of one flow leave a port in chunk order. The order across ports is
+free.
+
+Crossbar and port queues
+------------------------
+
+The crossbar is the F lane registers broadcast down the east strip, with an
+F-to-1 select in front of each port queue. Each queue has three entries. Its
+head is the output register that drives ``segN_data`` and ``segN_valid``, and
+``segN_ready`` loads that register in the same cycle, so a segment leaves on
+every edge at which valid and ready are both high.
+
+The lanes see a port's room as credits. Each port starts with three. A grant
+takes one, and one comes back a cycle after each transfer at the pins, from a
+flopped copy of ``segN_valid & segN_ready``. The grant reads only the credit
+counter, so a credit is away for three cycles:
+
+=====  ==============================================================
+cycle  event
+=====  ==============================================================
+t      grant, crossbar select and queue write (credit taken)
+t+1    segment at the pins, transferred at the closing edge
+t+2    flopped transfer increments the credit counter at the closing edge
+t+3    the credit can be granted again
+=====  ==============================================================
+
+A port that takes one segment a cycle therefore needs three credits, and the
+queue holds three entries so that every credit has a place. With two entries a
+port would carry two segments in three cycles.
+
+Flow counters
+-------------
+
+Each counter bank runs a read, register, add-and-write pipeline with bypass
+from its two most recent writes, so one flow's counter takes an update in
+every cycle. A chunk's counter read is issued when the chunk moves from stage 4
+to stage 5 and always gets its bank in that cycle.
+
+A bank does one read-modify-write of one row per cycle, and that write merges
+every update to the row in the cycle: the admit of a chunk (count and position
+grow by ``n``) and the completion at the head of each completion queue for that
+row (count falls by ``k0`` and ``k1``). A streaming flow therefore takes its
+own completions in the same writes as its admits. Completions for other rows of
+a busy bank wait in their queue, four entries a port, and ``cplN_ready`` falls
+when the queue is full.
+
+The result for a flow is ``new = old + n - k0 - k1``:
+
+* If ``new`` is below zero, the count saturates at zero, the sticky underflow
+  bit and the underflow flow are recorded in the status registers, and an error
+  release with code 11 is queued unless ``old + n`` was already zero.
+* Otherwise, if ``new`` is zero and a completion took part, a drain release is
+  queued.
+* The add saturates at ``2^24 - 1``.
+
+The engine therefore learns every drain, also of a flow that was overshot.
+
+Admit and snoop
+^^^^^^^^^^^^^^^
+
+A chunk is admitted when its flow's held count is below the ``LIMIT`` register
+and no completion is owed the bank. A chunk larger than the limit is still
+admitted from an empty flow. A chunk at or above the limit holds in stage 6.
+While it holds, completions keep their bank access, and every stage that holds
+a counter value, from its read until its admit, takes each write to its row
+from the bank's write bus. No held value can go stale, and a held chunk cannot
+block the completions that it waits for. ``LIMIT`` resets to its largest value,
+``0xFFFFFF``.
+
+Starvation guard
+^^^^^^^^^^^^^^^^
+
+A flow that streams chunks into one bank would otherwise keep that bank busy
+in every cycle. A completion at the head of a queue that has waited 16 cycles
+for its bank makes the next admit that would take that bank wait one cycle, so
+the completion is served. Admits into a busy bank therefore cannot hold back
+another flow's completion, and with it that flow's release, without limit.
+
+Releases
+^^^^^^^^
+
+The release queue holds eight entries. It takes up to three a cycle, in the
+order of the release caused by port 0's completion, the one caused by port 1's
+completion and the one of a rejected chunk, and it sends one a cycle on
+``rel_valid``. The engine takes every release, so the port has no ready. When
+fewer than three entries are free, counting those on their way through the
+counter pipeline, the queue stops completion service and holds a rejected
+chunk in stage 6.
+
+Configuration
+-------------
+
+Tables are loaded and read over the AHB-Lite slave. Configuration accesses do
+not travel with chunks. Each table macro has a port arbiter in which a chunk
+read has priority, and a pending configuration access takes the first cycle in
+which its macro is free. When an access has waited eight cycles, the core
+configuration logic holds ``desc_ready`` low for one cycle, and the bubble
+frees each macro in turn. A chunk that read an entry before a write uses the
+old entry, and one that reads it afterwards uses the new one.
+
+The slave collects a whole table entry in a staging register and sends one
+write when the entry's last word is written, because the single-port macros
+have no write mask. A read fetches the whole entry and returns the addressed
+word. ``LIMIT`` and ``STATUS`` are registers of the core configuration logic
+and never pass through a macro port, so a held chunk cannot block a write that
+would release it.
+
+Pipeline and latency
+--------------------
+
+The stage numbering, the work of each cycle and the unit that does it are
+given in *Units and their interfaces*, section Pipeline. A register loaded at
+the ``k``-th edge after the accepting edge ``E0`` is a stage ``k`` register,
+and the floorplan places the stages along the data flow:
+
+======  =======================================================  ==================
+stage   registers                                                placed
+======  =======================================================  ==================
+0       descriptor skid buffer, ``desc_ready``                   west edge
+1, 2    context and weight addresses, then their read data       south-west row
+3       window indices, ``n``, ``G``, bank address flops         centre, channels
+4       banks read                                               north row
+5       bank read registers, counter read                        channels
+6       window checks, bank select into the lanes                below the banks
+7       admit, remote address, position                          centre
+8       path choice, lane registers                              centre to east
+9       grant, crossbar, port queue heads                        east strip
+======  =======================================================  ==================
+
+On an idle block the output registers are loaded at ``E9`` and transport
+samples the first ``segN_valid`` at ``E10``, so ``latency_cycles`` is 10
+against the limit of 11.
+
+A chunk of at most F segments leaves the splitter in one cycle, so the block
+accepts one such chunk a cycle and issues up to F segments a cycle. A longer
+chunk takes ``ceil(n / F)`` cycles. ``SPLIT_FANOUT`` is planned at 4 and can be
+built from 3 to 6 once synthesis has shown the area, because the fan-out moves
+the area most. The segment rate scales with it.
+
+Clocks, resets and crossings
+----------------------------
+
+======================  ===========  ==========  ======================================
+clock                   functional   scan shift  use
+======================  ===========  ==========  ======================================
+``core_clk``            943 ps       10 ns       everything but the AHB slave
+``fabric_clk``          2.0 ns       10 ns       AHB slave and its side of the crossing
+======================  ===========  ==========  ======================================
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both modes. Setup and hold are met at SS (0.63 V, 100 C)
+with 5% OCV, and hold also at FF.
+
+Every flop has a synchronous reset or none, because the kit's scan flops have
+no asynchronous reset, and only control state is reset. ``core_rst_n`` and
+``fabric_rst_n`` are asynchronous inputs. Each is synchronized by two flops in
+its own domain and in the other one. In test mode the synchronized resets are
+bypassed by the reset pins.
+
+A core reset clears the core state and starts a clearing walk of 256 cycles
+that zeroes every context entry, every window entry and every counter word.
+``desc_ready`` and ``cplN_ready`` stay low, and ``segN_valid`` and
+``rel_valid`` stay low, until the walk ends. The weights are not cleared. A
+core reset abandons the chunks in the block, so the NIC must reset transport
+and the collective engine with it or apply it only when they are idle.
+Completions for segments issued before a core reset are not supported.
+
+A fabric reset clears the AHB slave and its side of the crossing. The core
+side completes or drops the access that it holds as a whole. While
+``fabric_rst_n`` is low, ``ahb_hreadyout`` is high as AHB-Lite requires. The
+slave captures each address phase in flops without reset and inserts wait
+states in the data phase of a transfer taken before its synchronized reset has
+ended, so a transfer in the first cycle after ``fabric_rst_n`` rises is
+served. Every access to a core-side address during a core reset or the walk
+gets an ERROR response.
+
+The configuration crossing is a four-phase request and acknowledge pair
+through two-flop synchronizers. The request data is held stable while the
+request is up, and the response data while the acknowledge is up, so these
+paths are qualified rather than synchronized. Both sides clear the crossing on
+either reset. The synchronizer inputs and the qualified data are bounded with
+``set_max_delay`` of one core period (0.943 ns), which keeps their skew below
+one cycle of the faster clock.
+
+Scan and clock gating
+---------------------
+
+The block has full scan with sixteen chains of at most 800 flops, which never
+mix the two clock domains. With about 9,800 flops (an estimate, see below) one
+chain serves the fabric domain and fifteen chains serve the core at about 630
+flops each. The chains are stitched by location after global placement, and
+``scan_out`` is tied low in the RTL until then. In shift mode ``scan_en`` is 1
+and both clocks run at 10 ns.
+
+Clock gating is used throughout for register groups with a load enable (stage
+registers that stall, bank read registers, lanes and queue entries). SRAMs,
+clock gates and synchronizers sit behind wrapper modules. The clock gate wraps
+the kit's ICG cell with its test enable tied to ``scan_en``, so every flop
+shifts in scan mode.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 wide by 1 tall at a starting utilization of
+46%, which is low because the crossbar is bound by wiring. The outline is fixed
+at RTL freeze. Signals route on M1 to M7, and M8 and M9 carry the chip's power
+grid.
+
+Die and core
+^^^^^^^^^^^^
+
+The utilization counts the standard cells and the macros over the core area:
+
+::
+
+    A_core = (A_cells + 15,870 um2) / 0.46
+
+The macro area is 8 x (16.72 x 84.0) + 5 x (16.72 x 42.0) + 4 x (8.36 x 33.6)
+= 11,236 + 3,511 + 1,124 = 15,870 um2. The die is ``W = 1.5 H`` and the core
+is inset from it by a margin ``m`` on every side, so
+``(W - 2m)(H - 2m) = A_core``. The plan takes ``m = 2 um`` for the pins'
+access and the ends of the rails.
+
+The cell area comes from the first synthesis, which has not been run. The
+planning estimate for 48,000 cells is about 9,800 flops, which become scan
+flops of 0.36 um2 (3,570 um2), and 38,200 other cells at an average of
+0.07 um2 (2,670 um2), about 6,250 um2 in all. The largest flop groups are the
+port queues (3,072), the lanes and stage 6 (about 2,100) and the bank read
+registers (1,024). This gives:
+
+=====================  ==================================  ====================
+item                   formula                             estimate
+=====================  ==================================  ====================
+core area              (6,250 + 15,870) / 0.46             48,090 um2
+die                    solve ``(1.5H - 4)(H - 4) = A``     273.6 x 182.4 um
+core                   die less 2 um on each side          269.6 x 178.4 um
+=====================  ==================================  ====================
+
+These figures are estimates until the first synthesis gives the cell area.
+The core is then snapped to whole rows (0.27 um) and sites (0.054 um), and the
+outline is frozen.
+
+Placement
+^^^^^^^^^
+
+::
+
+     north edge: AHB pins at the west end, clocks and resets at the centre
+    +---------+--------------------------------------------------------+--------+
+    | AHB     | B0 |ch| B1   B2 |ch| B3   B4 |ch| B5   B6 |ch| B7      | seg0   |
+    | slave,  | window banks, 84 um tall, read registers in the ch     | seg1   |
+    | CDC     +--------------------------------------------------------+  ...   |
+    |         |                                                        | port   |
+    | desc    | window index   checks and       admit, path choice,    | queues |
+    | skid    | and bank       bank select      lanes                  | and    |
+    |         | addresses                                              | cross- |
+    | release +--------------------------------+     +-----------------+ bar    |
+    | queue   | CX |ch| W0   W1 |ch| W2   W3 |ch |     | K0|ch|K1 K2|ch|K3|  ...   |
+    |         | context and weights, 42 um     |     | counters,       | seg7   |
+    |         | tall                           |     | 34 um tall      | cpl0   |
+    |         |                                |     | cpl queues      | cpl1   |
+    +---------+--------------------------------+-----+-----------------+--------+
+     south edge: scan and test pins
+
+The eight window banks (16.72 x 84 um, every pin on one long side) stand along
+the north edge in four pairs. The two banks of a pair are mirrored (R0 and MY)
+so that their pins face one channel, which holds both banks' address flops and
+read registers. The context macro and the four weight macros (16.72 x 42 um)
+stand along the south edge at the west, in two pairs and one single, each
+facing a channel. The four counter macros (8.36 x 33.6 um) stand along the
+south edge at the east in two mirrored pairs, beside the completion pins, with
+their pipelines at the channel mouths. Every macro is R0 or MY, flush with the
+core edge, with a halo and a soft blockage over each channel mouth.
+
+The port queues and output flops form a strip along the east edge, with
+``seg0`` at the north end to ``seg7`` and the completion ports at the south
+end. Placement density in the strip is held down for its 1,024 output wires.
+The descriptor skid buffer and the release queue sit at the west edge beside
+their pins.
+
+Channels
+^^^^^^^^
+
+Every signal pin of the three macros is on M4 along one long side: 267 pins at
+0.288 um pitch on the 256x128, 139 at 0.288 um on the 256x64 and 210 at
+0.144 um on the register file. Pin access is therefore easy (one pin every six
+M4 tracks or more). The channel width is set by the wires that run along the
+channel and leave through its mouth, on the vertical layers M3 (0.036 um
+pitch), M5 (0.048 um) and M7 (0.064 um). These give 64 tracks per um, of which
+half is taken as usable beside cell pins and power straps, so a channel
+carries 32 wires per um of width.
+
+================  ===========================================  =====  ============  =======
+channel           wires through the mouth                      wires  width needed  planned
+================  ===========================================  =====  ============  =======
+window pair       2 x 128 read, 128 write (shared), 2 x 10     404    12.6 um       14 um
+                  address and enables
+context, weights  2 x 64 read, 64 write (shared), 2 x 10       212    6.6 um        8 um
+pair
+single weight     64 read, 64 write, 10                        138    4.3 um        6 um
+counter pair      2 x (64 read, 64 write, 14 address,          292    9.1 um        10 um
+                  2 enables, 2 write-mask halves)
+================  ===========================================  =====  ============  =======
+
+The planned widths leave room for the clock gates and buffers. The read data
+pins of the 256x128 lie in the lower 37 um of the macro, nearest the mouth, so
+the read registers sit there. The address and clock pins lie at the north end,
+where the address flops sit.
+
+The north row then needs 8 x 16.72 + 4 x 14 plus about 2 um between pairs,
+about 196 um of the 269.6 um core width. The rest holds the west column and
+the east strip, whose 524 broadcast lane wires (F = 4 lanes of 131 bits) need
+about 16 um of vertical tracks, so the strip is planned at about 20 um.
+
+Pins
+^^^^
+
+=======  ============================================================  =====
+edge     ports                                                         pins
+=======  ============================================================  =====
+west     descriptor (130), release (33)                                163
+east     eight segment ports (8 x 130), two completion ports (2 x 34)  1,108
+north    AHB-Lite (90), clocks and resets (4)                          94
+south    scan and test (34)                                            34
+=======  ============================================================  =====
+
+The east edge carries 1,108 pins on about 182 um, one every 0.165 um. They go
+on the horizontal layers M4 and M6. Shared between the two layers, they take
+about every seventh M4 track and every fifth M6 track.
+
+Timing budgets
+--------------
+
+The budgets below use the kit's slow-corner Liberty for the flops and cells
+and these planning figures:
+
+* scan flop clock to output 90 ps and setup 35 ps (RVT, SS),
+* 30 ps per gate level with local wiring,
+* 50 ps per 100 um of buffered wire, from the kit's average 32 ohm and
+  0.17 fF per um,
+* 25 ps for the buffer at each port,
+* 5% OCV on the data path and at least 10% derate on the macros, whose timing
+  view is typical only.
+
+The macro's clock-to-output time of 218 ps comes from the kit's typical-only
+Liberty, so every figure that uses it is an estimate.
+
+Window read path
+^^^^^^^^^^^^^^^^
+
+The eight banks cannot all sit beside the splitter, so the path from a macro
+through the bank select to a lane register is cut in two. The bank's data is
+registered in its channel in cycle 5, and the bank select runs from those
+registers in cycle 6:
+
+=====================================  =========  ==========  ===============
+item                                   cycle 5    cycle 6     both in one
+=====================================  =========  ==========  ===============
+launch (macro with 10% derate, flop)   240        90          240
+wire                                   10         75          75
+bank select and window checks          0          450         450
+setup, uncertainty, OCV                78         95          100
+total                                  328        710         865
+slack of 943 ps                        615        233         78
+=====================================  =========  ==========  ===============
+
+In cycle 6 the wire runs from the read registers near the channel mouth to the
+lanes below the banks, at most about 150 um, and the logic is about 15 levels
+(an 8-to-1 bank select behind the window-number add, beside the length
+compare). In one cycle the path would keep only 78 ps, which the macro's real
+slow-corner delay would use up. The address of cycle 4 leaves a flop in the
+channel a few um from the macro's pins and has more than 700 ps of slack. The
+long wire from the window index logic to the address flops falls in cycle 3.
+
+Descriptor capture path
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The descriptor port's input delay of 65% (613 ps) leaves 330 ps from the west
+pins to the capture flops, while the tables that the descriptor addresses sit
+further in. The skid buffer therefore captures the descriptor at the west
+edge, and its data reaches each entry through one load select whose control
+comes from a flop. ``desc_valid`` drives only the skid buffer's valid bits and
+pointer.
+
+==========================================  ======
+item                                        ps
+==========================================  ======
+period                                      943
+input delay (65%)                           613
+port buffer and 20 um of wire               35
+load select, two levels                     60
+setup, uncertainty, OCV                     68
+slack                                       167
+==========================================  ======
+
+``desc_ready`` comes from a flop and must be at the pin 35% into the cycle
+(330 ps): flop 90, wire and port buffer 35 and uncertainty 28 leave 177 ps.
+
+Segment ready path
+^^^^^^^^^^^^^^^^^^
+
+``segN_ready`` arrives 45% into the cycle (424 ps) and loads the port's output
+register in the same cycle, which leaves about 470 ps before the setup edge.
+
+==========================================  ======
+item                                        ps
+==========================================  ======
+period                                      943
+input delay (45%)                           424
+port buffer and 10 um of wire               30
+pop and next-head select, three levels      90
+buffer tree to 130 flops, three levels      90
+setup, uncertainty, OCV                     75
+slack                                       234
+==========================================  ======
+
+The output register drives ``segN_data`` and ``segN_valid`` through the port
+buffer only, which against the 45% output delay leaves about 370 ps.
+
+Other ports
+^^^^^^^^^^^
+
+The completion inputs (50%, 471 ps) go through one select into the completion
+queue, about 310 ps of slack. ``cplN_ready`` and the release outputs (40%)
+come from flops and keep more than 300 ps. The AHB ports have half of the 2 ns
+fabric period on each side of the slave's flops. In shift mode every port has
+half of the 10 ns test clock.
+
+Power grid
+----------
+
+The block's grid has M1 and M2 rails along the cell rows, M5 and M6 straps
+over the whole core, and M7 straps that are the block's supply pins. The
+chip's M8 and M9 grid lands on the M7 straps, and no wire of the block goes
+above M7. The macros block M1 to M4 and have their supply pins as M4 stripes,
+so the M5 straps that cross them connect them to the grid.
+
+The static drop limit is 3% per rail, measured from the M7 pins. This is the
+block's own share of the chip's drop, since the chip's grid adds its own. The
+analysis adds 3 mW for each 256x128 macro and 2 mW for each other macro at full
+rate, 42 mW in all (about 67 mA at 0.63 V), to the cells' power from the
+sustained workload. The north row of banks carries 24 mW of it along one edge,
+so the M5 straps are kept at full density over the window banks.
+
+At most 35% of cells are SLVT.
+
+Verification
+------------
+
+The testbench is self-checking and written from this specification and
+*Interface*. A reference model of the resolution, the path choice and the
+counters predicts every segment and release, and a scoreboard fails on any
+lost, duplicated or wrong one. Its runs are:
+
+================  ==================================================================
+run               covers
+================  ==================================================================
+workload          sustained random traffic with every ready high, which prints
+                  ``chunk_rate``, ``segment_rate``, ``split_fanout`` and, on the
+                  idle block first, ``latency_cycles``, and gives the activity for
+                  power
+flow_update       one flow streaming chunks with its completions returned every
+                  cycle, which prints ``flow_update_rate``
+errors            every error code, in combinations that check the priority order,
+                  and completion underflow
+config            every word of every table written and read back, staging,
+                  the register map, unmapped and wrong-size accesses, table writes
+                  during chunk reads
+backpressure      ready toggling and random on every segment port, full completion
+                  and release queues
+reset_core        core reset alone in mid-traffic, AHB accesses during the reset and
+                  the walk, a descriptor and an access in the first cycle after it
+reset_fabric      fabric reset alone in mid-traffic, an AHB write in the first cycle
+                  after it ends, read back
+review            the failing cases of *Design review*
+cases             the directed cases kept with the tests
+================  ==================================================================
+
+The sign-off command checks the testbench on the RTL and the netlists with
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+both modes at the slow and fast corners with extracted parasitics and 5% OCV,
+port budgets, electrical limits, placement, routing, the power grid, static IR
+drop, DRC and LVS, and the rate and latency limits from the figures that the
+testbench prints. The project's own scripts cover the rest: a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, the SLVT share, and a check of the
+placed design against the floorplan and scan targets (utilization, keep-outs,
+pin sides, macro orientation, chains and routing layers).
