@@ -1,0 +1,46 @@
+# Placement of par
+
+source flow/setup.tcl
+read_db $::env(RESULTS)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# Place globally, timing driven
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch scan chains by location, then place their end cells
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+write_db $::env(RESULTS)/3_global.odb
+write_def $::env(RESULTS)/3_global.def
+
+# Drop the strip's partial blockage
+# Legalization would count the taps under it as overlaps, and global placement has already spread the strip.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Place in detail
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1

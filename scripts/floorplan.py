@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Floorplan of par, derived from the synthesized netlist."""
+
+import argparse
+import math
+import re
+import sys
+
+UTILIZATION = 0.46
+ASPECT = 1.5
+
+# Grids in um: the core origin and height sit on 2.16 um, which is a whole number of rows
+# (0.27) and of M4 tracks (0.048), so that macros flush with the core edges keep their pins on track.
+ROW = 0.27
+GRID_Y = 2.16
+GRID_X = 0.432
+MARGIN = 2.16
+
+# Macro arrangement, with the channel widths that the wires through each mouth need
+WINDOW = "fakeram_256x128"
+TABLE = "fakeram_256x64"
+COUNTER = "fakeregfile_128x64"
+WINDOW_CHANNEL = 14.0
+TABLE_CHANNEL = 8.0
+SINGLE_CHANNEL = 6.0
+COUNTER_CHANNEL = 10.0
+PAIR_GAP = 2.0
+HALO = 1.08
+MOUTH_DEPTH = 6.48
+
+# West column for the AHB slave, the crossing, the descriptor skid and the release queue, and east
+# strip for the crossbar's broadcast lane wires. The pairs of banks spread over the width between.
+WEST_COLUMN = 24.0
+EAST_STRIP = 20.0
+EAST_DENSITY = 50
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    return sizes
+
+
+def netlist_cells(path):
+    cell = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(")
+    counts = {}
+    ports = []
+    port = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z0-9_]+)\s*;")
+    with open(path) as netlist:
+        for line in netlist:
+            found = port.match(line)
+            if found:
+                direction, high, low, name = found.groups()
+                if high is None:
+                    ports.append(name)
+                else:
+                    for bit in range(int(high), int(low) - 1, -1):
+                        ports.append(f"{name}[{bit}]")
+                continue
+            found = cell.match(line)
+            if found and found.group(1) not in ("module", "input", "output", "wire", "assign"):
+                counts[found.group(1)] = counts.get(found.group(1), 0) + 1
+    return counts, ports
+
+
+def tcl_list(items):
+    return "{" + " ".join("{" + " ".join(str(x) for x in item) + "}" if isinstance(item, (list, tuple)) else str(item)
+                          for item in items) + "}"
+
+
+def fmt(value):
+    return f"{value:.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    # Measure the netlist
+    sizes = lef_sizes(args.lef)
+    counts, ports = netlist_cells(args.netlist)
+    missing = [name for name in counts if name not in sizes]
+    if missing:
+        sys.exit(f"floorplan: no LEF size for {', '.join(sorted(missing))}")
+    macro_names = (WINDOW, TABLE, COUNTER)
+    macro_area = sum(counts.get(m, 0) * sizes[m][0] * sizes[m][1] for m in macro_names)
+    cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if m not in macro_names)
+    expected = {WINDOW: 8, TABLE: 5, COUNTER: 4}
+    for name, number in expected.items():
+        if counts.get(name, 0) != number:
+            sys.exit(f"floorplan: {counts.get(name, 0)} instances of {name}, expected {number}")
+    print(f"floorplan: {sum(counts.values())} cells, standard cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
+
+    # Size the die
+    core_area = (cell_area + macro_area) / UTILIZATION
+    die_height = (2 * MARGIN * (ASPECT + 1) + math.sqrt((2 * MARGIN * (ASPECT + 1)) ** 2
+                  - 4 * ASPECT * (4 * MARGIN * MARGIN - core_area))) / (2 * ASPECT)
+    core_height = round((die_height - 2 * MARGIN) / GRID_Y) * GRID_Y
+    core_width = round((core_area / core_height) / GRID_X) * GRID_X
+    die = (0.0, 0.0, core_width + 2 * MARGIN, core_height + 2 * MARGIN)
+    core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
+    print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
+          f"utilization {100 * (cell_area + macro_area) / (core_width * core_height):.1f}%")
+
+    # Split the core into the west column, the north row and the east strip
+    window_w, window_h = sizes[WINDOW]
+    table_w, table_h = sizes[TABLE]
+    counter_w, counter_h = sizes[COUNTER]
+    window_channel = snap_up(WINDOW_CHANNEL, GRID_X)
+    pair_width = 2 * window_w + window_channel
+    east_edge = snap_down(core[2] - EAST_STRIP, GRID_X)
+    west_edge = snap_up(core[0] + WEST_COLUMN, GRID_X)
+    pair_gap = snap_down((east_edge - west_edge - 4 * pair_width) / 3, GRID_X)
+    if pair_gap < PAIR_GAP:
+        sys.exit(f"floorplan: the pairs of banks leave {pair_gap:.1f} um between them, less than {PAIR_GAP} um")
+
+    # Place window banks in mirrored pairs along the north edge
+    window_y = core[3] - window_h
+    window = []
+    channels = []
+    for pair in range(4):
+        left = west_edge + pair * (pair_width + pair_gap)
+        right = left + window_w + window_channel
+        window.append((fmt(left), fmt(window_y), "MY"))
+        window.append((fmt(right), fmt(window_y), "R0"))
+        channels.append((left + window_w, right, window_y))
+
+    # Place context and weight macros along the south edge at the west: two pairs and a single
+    south_y = core[1]
+    table = []
+    south_channels = []
+    left = west_edge
+    for first, second in ((0, 1), (2, 3), (4, None)):
+        channel = snap_up(TABLE_CHANNEL if second is not None else SINGLE_CHANNEL, GRID_X)
+        table.append((fmt(left), fmt(south_y), "MY"))
+        south_channels.append((left + table_w, left + table_w + channel, south_y + table_h))
+        left += table_w + channel
+        if second is not None:
+            table.append((fmt(left), fmt(south_y), "R0"))
+            left += table_w + pair_gap
+    table_end = left
+
+    # Place counter macros in two pairs along the south edge at the east, beside the completion pins
+    counter_channel = snap_up(COUNTER_CHANNEL, GRID_X)
+    counter_start = east_edge - (4 * counter_w + 2 * counter_channel + pair_gap)
+    if counter_start < table_end:
+        sys.exit("floorplan: the south macros overlap")
+    counters = []
+    left = counter_start
+    for pair in range(2):
+        counters.append((fmt(left), fmt(south_y), "MY"))
+        south_channels.append((left + counter_w, left + counter_w + counter_channel, south_y + counter_h))
+        left += counter_w + counter_channel
+        counters.append((fmt(left), fmt(south_y), "R0"))
+        left += counter_w + pair_gap
+
+    # Keep the channel mouths clear
+    mouths = []
+    for left, right, y in channels:
+        mouths.append((fmt(left), fmt(y - MOUTH_DEPTH), fmt(right), fmt(y)))
+    for left, right, y in south_channels:
+        mouths.append((fmt(left), fmt(y), fmt(right), fmt(y + MOUTH_DEPTH)))
+    strip = (fmt(east_edge), fmt(core[1]), fmt(core[2]), fmt(core[3]))
+
+    # Fence the units that the plan puts beside their pins or macros
+    # Each region lists the instance name prefixes of the units that must lie inside it.
+    regions = []
+    west = (core[0], west_edge - HALO)
+    regions.append(("west_ahb", west[0], snap_down(0.80 * die[3], ROW), west[1], core[3],
+                    ["u_ahb_slave.", "u_config_cdc."]))
+    regions.append(("west_descriptor", west[0], snap_down(0.35 * die[3], ROW), west[1], snap_down(0.80 * die[3], ROW),
+                    ["u_front.u_skid."]))
+    regions.append(("west_release", west[0], core[1], west[1], snap_down(0.35 * die[3], ROW),
+                    ["u_flow_counters.u_release_queue."]))
+    for pair, (left, right, y) in enumerate(channels):
+        regions.append((f"window_channel{pair}", left + HALO, y, right - HALO, core[3],
+                        [f"u_front.g_bank[{2 * pair}].u_bank.", f"u_front.g_bank[{2 * pair + 1}].u_bank."]))
+
+    # Assign pins to edges and spans, in um from the low end of the edge
+    groups = []
+    die_w, die_h = die[2], die[3]
+
+    def add(edge, low, high, names):
+        names = [n for n in names if n in ports]
+        length = die_w if edge in ("top", "bottom") else die_h
+        if names:
+            groups.append((edge, low * length, high * length, names))
+
+    def bus(name, width):
+        return [f"{name}[{bit}]" for bit in range(width - 1, -1, -1)]
+
+    add("left", 0.35, 0.80, ["desc_valid", "desc_ready"] + bus("desc_data", 128))
+    add("left", 0.10, 0.30, ["rel_valid"] + bus("rel_data", 32))
+    east = []
+    for port in range(8):
+        east.append([f"seg{port}_valid", f"seg{port}_ready"] + bus(f"seg{port}_data", 128))
+    for port in range(2):
+        east.append([f"cpl{port}_valid", f"cpl{port}_ready"] + bus(f"cpl{port}_data", 32))
+    total = sum(len(names) for names in east)
+    top, bottom = 0.98, 0.02
+    cursor = top
+    for names in east:
+        share = (top - bottom) * len(names) / total
+        # The right edge is filled from south to north, so each group is listed in reverse.
+        add("right", cursor - share, cursor, list(reversed(names)))
+        cursor -= share
+    ahb = (["ahb_hsel", "ahb_htrans[1]", "ahb_htrans[0]", "ahb_hwrite", "ahb_hsize[2]", "ahb_hsize[1]",
+            "ahb_hsize[0]", "ahb_hready", "ahb_hreadyout", "ahb_hresp"]
+           + bus("ahb_haddr", 16) + bus("ahb_hwdata", 32) + bus("ahb_hrdata", 32))
+    add("top", 0.01, (west_edge - 1) / die_w, ahb)
+    # Clocks and resets drop into the gap between the second and third pair of banks.
+    clock_x = west_edge + 2 * pair_width + 1.5 * pair_gap
+    clock_span = 3.0
+    add("top", (clock_x - clock_span) / die_w, (clock_x + clock_span) / die_w,
+        ["core_clk", "core_rst_n", "fabric_rst_n", "fabric_clk"])
+    add("bottom", (table_end + 2) / die_w, (counter_start - 2) / die_w,
+        ["scan_en", "test_mode"] + [f"scan_{kind}[{chain}]" for chain in range(16) for kind in ("in", "out")])
+    placed = {name for group in groups for name in group[3]}
+    unplaced = [name for name in ports if name not in placed]
+    if unplaced:
+        sys.exit(f"floorplan: no edge for {', '.join(unplaced[:8])}")
+
+    # Write the plan
+    with open(args.output, "w") as plan:
+        plan.write("# Generated by scripts/floorplan.py from the synthesized netlist. Do not edit.\n")
+        plan.write(f"set floorplan_cell_area {cell_area:.3f}\n")
+        plan.write(f"set floorplan_macro_area {macro_area:.3f}\n")
+        plan.write(f"set floorplan_die {{{' '.join(fmt(v) for v in die)}}}\n")
+        plan.write(f"set floorplan_core {{{' '.join(fmt(v) for v in core)}}}\n")
+        plan.write(f"set floorplan_halo {HALO}\n")
+        plan.write(f"set floorplan_window_slots {tcl_list(window)}\n")
+        plan.write(f"set floorplan_table_slots {tcl_list(table)}\n")
+        plan.write(f"set floorplan_counter_slots {tcl_list(counters)}\n")
+        plan.write(f"set floorplan_mouths {tcl_list(mouths)}\n")
+        plan.write(f"set floorplan_strip {{{' '.join(strip)}}}\n")
+        plan.write(f"set floorplan_strip_density {EAST_DENSITY}\n")
+        plan.write("set floorplan_regions {\n")
+        for name, x1, y1, x2, y2, prefixes in regions:
+            plan.write(f"  {{{name} {fmt(x1)} {fmt(y1)} {fmt(x2)} {fmt(y2)} {{{' '.join(prefixes)}}}}}\n")
+        plan.write("}\n")
+        plan.write("set floorplan_pin_groups {\n")
+        for edge, low, high, names in groups:
+            plan.write(f"  {{{edge} {low:.3f} {high:.3f} {{{' '.join(names)}}}}}\n")
+        plan.write("}\n")
+
+
+if __name__ == "__main__":
+    main()
