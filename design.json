@@ -54,7 +54,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "par_tb",
+    "files": [
+      "tb/par_tb_pkg.sv",
+      "tb/par_tb_scoreboard.sv",
+      "tb/par_tb_transport.sv",
+      "tb/par_tb_engine.sv",
+      "tb/par_tb_ahb_master.sv",
+      "tb/par_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=flow_update",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=tables",
+      "+test=limit",
+      "+test=paths",
+      "+test=ready",
+      "+test=errors",
+      "+test=random",
+      "+test=replay +case=directed",
+      "+test=replay +case=random"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/par_model.py",
   "macros": [
