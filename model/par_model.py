@@ -305,9 +305,9 @@ class ParModel:
     # Counter update, every update to one flow in one cycle merged
     def update(self, flow, admitted=0, completed=()):
         old = self.count[flow]
-        grown = min(old + admitted, COUNT_MAX)
+        grown = old + admitted
         taken = sum(completed)
-        new = grown - taken
+        new = min(grown - taken, COUNT_MAX)
         self.position[flow] = (self.position[flow] + admitted) % CALENDAR_SLOTS
         released = []
         if new < 0:

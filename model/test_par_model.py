@@ -159,6 +159,14 @@ class CounterTest(unittest.TestCase):
         self.assertEqual(model.count[7], COUNT_MAX)
         self.assertEqual(model.complete(7, 0), [])
         self.assertEqual(model.count[7], COUNT_MAX)
+        model.count[7] = COUNT_MAX - 1
+        model.update(7, admitted=5, completed=(4,))
+        self.assertEqual(model.count[7], COUNT_MAX)
+
+        # Clamp the merged sum once, after the completions
+        model.count[7] = COUNT_MAX - 1
+        model.update(7, admitted=5, completed=(6,))
+        self.assertEqual(model.count[7], COUNT_MAX - 2)
 
     def test_limit_hold(self):
         model = make_model()
