@@ -25,7 +25,7 @@ it.
      - serious
      - Each flow has its own position and its own weights, through the
        256-slot bit-reversed calendar. No path state is shared between flows.
-     - review
+     - paths
    * - 2
      - Port queues of two entries with a flopped ``segN_ready``. A credit is
        away for three cycles, so a port carries two segments in three cycles,
@@ -35,7 +35,7 @@ it.
      - Three entries a port, with room counted as credits. ``segN_ready``
        loads the output register in the same cycle, and its flopped copy only
        returns the credit.
-     - backpressure, workload
+     - ready, workload
    * - 3
      - A streaming flow starves its own completions. Flow 3 is admitted every
        cycle, its completions wait behind the admits in the same bank, the
@@ -51,14 +51,14 @@ it.
      - serious
      - Every stage that holds a counter value takes each write to its row
        until the chunk is admitted or dropped.
-     - review
+     - limit
    * - 5
      - A 32-bit AHB write to a 128-bit window entry or a 64-bit context entry
        rewrites the whole row, because the macros have no write mask.
      - serious
      - The slave stages the entry and writes it whole on its last word. A read
        returns one word of a whole-entry read.
-     - config
+     - tables
    * - 6
      - A held chunk blocks the write that would release it. With the limit at
        0, a chunk holds at admit, the limit write waits behind it in the
@@ -68,7 +68,7 @@ it.
        arbiter with a one-cycle bubble after eight cycles of waiting, ``LIMIT``
        and ``STATUS`` are written directly, and ``LIMIT`` resets to its
        largest value.
-     - review
+     - limit
    * - 7
      - The first AHB transfer after ``fabric_rst_n`` rises completes OKAY while
        the slave is still in its synchronized reset and is lost. Writes to
@@ -78,14 +78,15 @@ it.
      - The address phase is captured in flops without reset and answered with
        wait states until the reset ends. Every core-side address gets ERROR
        during a core reset and the walk.
-     - reset_fabric, reset_core
+     - fabric_reset, core_reset
    * - 8
      - A completion overshoots a flow (count 3, two completions of 2). The count
        saturates at zero with no release, and the engine waits forever.
      - serious
-     - A saturating completion that takes a non-zero count to zero sends an
-       error release with code 11 and sets the sticky bit.
-     - errors
+     - A write whose exact result falls below zero sends an error release
+       with code 11, unless the count plus the admit merged with it was zero,
+       and sets the sticky bit.
+     - limit
    * - 9
      - A core reset alone while transport holds segments. Old completions
        drain the flow's new chunk early and release it while its segments are
@@ -94,7 +95,7 @@ it.
      - No change to the logic. Transport and the collective engine must be
        reset with the core or be idle, and completions from before a core reset
        are not supported.
-     - reset_core
+     - core_reset
    * - 10
      - Ranks past the end of the window table alias other ranks' windows: rank
        2,048 with base 0 and one window per rank resolves to window 0.
@@ -108,14 +109,15 @@ it.
      - serious
      - A lane whose path repeats, or whose port has no credit, waits alone
        while the other lanes issue.
-     - review
+     - paths
    * - 12
      - The planned size of 96,000 cells in the limits lets synthesis reach
        144,000 cells, three times the estimate.
      - minor
      - None. The planned size is a ceiling at twice the estimate, because
        synthesis settings alone move the count by half. The design is held to
-       about 48,000 cells by ``SPLIT_FANOUT``, and the count is reported.
+       about 48,000 cells by ``SPLIT_FANOUT``, and the count is reported
+       (47,440 at F = 4 in the first synthesis).
      - synthesis cell count in the run table
    * - 13
      - The pipeline table is one cycle short. With the bank addresses in flops
@@ -131,19 +133,20 @@ it.
      - serious
      - The position is kept per flow in the counter word and advances by
        ``n`` on every admit.
-     - review
+     - paths
    * - b
      - A flow streaming chunks into one counter bank keeps the bank busy in
        every cycle, so another flow's completion and release in that bank wait
        without limit.
      - serious
      - Starvation guard: a completion that has waited 16 cycles at its queue
-       head makes the next admit to that bank wait one cycle.
-     - review
+       head holds the admits to that bank until it is served.
+     - limit
    * - c
      - A waiting lane can be overtaken forever by newer segments for the same
        path.
      - serious
-     - The grant for each path takes the oldest waiting lane, kept in an
-       F x F age matrix.
-     - review, backpressure
+     - The grant for each path follows segment order, kept in an F x F matrix
+       together with the paths of the lanes still waiting in the stage 7 slot.
+       A waiting lane is granted before any later segment for its path.
+     - paths

@@ -185,11 +185,14 @@ Completion and release ports
 ----------------------------
 
 A completion for flow ``f`` with count ``k`` lowers the flow's count by ``k``.
-When the count reaches zero and a completion took part, one drain release
-``{f, 0, 0}`` is sent. A completion that would take the count below zero
-leaves it at zero, sets ``STATUS`` bit 1, writes ``f`` into
-``UNDERFLOW_FLOW``, and sends an error release ``{f, 1, 11}`` unless the count
-was already zero. The count saturates at ``2^24 - 1`` and never wraps.
+The admit and the completions that meet on one flow in one cycle are applied
+together: the exact result ``old + n - k0 - k1`` is clamped to the range 0 to
+``2^24 - 1`` in one step, so the count never wraps. When the result is exactly
+zero and a completion took part, one drain release ``{f, 0, 0}`` is sent. When
+it is below zero, the count becomes zero, ``STATUS`` bit 1 is set, ``f`` is
+written into ``UNDERFLOW_FLOW``, and an error release ``{f, 1, 11}`` is sent
+unless ``old + n`` was zero. Completions from both ports for the same flow in
+one cycle give at most one release.
 
 ``cplN_ready`` is low when port N's four-entry queue is full, during a core
 reset and the clearing walk, and when the release queue has no room for three
@@ -204,10 +207,13 @@ AHB-Lite slave
 
 The slave serves word accesses only (``ahb_hsize`` = 2 and ``ahb_haddr[1:0]`` =
 0). IDLE and BUSY transfers get a zero-wait OKAY. Every NONSEQ or SEQ transfer
-to the block is one access. An access to a core-side address crosses to the
-core clock and inserts wait states until the core has served it, so a write's
-OKAY means that the write has taken effect. The number of wait states is not
-part of the interface.
+to the block is one access and gets at least one wait state, because the
+slave drives its outputs from flops. A write to a table word other than the
+entry's last is kept in the slave's staging and answered OKAY without reaching
+the core. Every other access crosses to the core clock and inserts wait states
+until the core has served it, so its OKAY means that the core has acted: a
+write has taken effect, and a read returns the current value. The number of
+wait states is not part of the interface.
 
 An ERROR response takes two cycles: ``ahb_hresp`` is 1 with
 ``ahb_hreadyout`` low, then 1 with ``ahb_hreadyout`` high. These get ERROR:
@@ -216,7 +222,10 @@ An ERROR response takes two cycles: ``ahb_hresp`` is 1 with
 * an unmapped address,
 * any mapped address while the core is in reset or in its clearing walk.
 
-A write to a read-only register is ignored and gets OKAY.
+The slave sees the core reset through a two-flop synchronizer, so ERROR starts
+two or three ``fabric_clk`` cycles after ``core_rst_n`` falls. A staged table
+word written in that window gets OKAY and stays in staging. A write to a
+read-only register is ignored and gets OKAY.
 
 Register map
 ^^^^^^^^^^^^
@@ -291,14 +300,14 @@ the same entry                        A chunk accepted after the write's OKAY us
                                       windows.
 a table write and a stream of         The chunk reads have priority. After eight cycles of waiting,
 chunk reads of the same macro         ``desc_ready`` falls for one cycle and the write is served.
-the admit and completions on one      One write merges them: ``new = old + n - k0 - k1``, saturated as
+the admit and completions on one      One write merges them: ``new = old + n - k0 - k1``, clamped as 
 counter row                           above, with at most one release for each flow of the row. The admit
                                       decision compares the count before this cycle's completions.
-two completions on one bank, other    Served in successive cycles. The order between the two ports is
-rows                                  free, and the counts and releases of each flow are the same either
-                                      way.
+two completions on one bank, other    Served in successive cycles, the ports taking turns. A completion
+rows                                  that has waited 16 cycles at its queue head goes first. The counts
+                                      and releases of each flow are the same in either order.
 a completion and a stream of admits   The admits have priority until the completion has waited 16 cycles
-on one bank, other rows               at its queue head. The next admit to that bank then waits one cycle.
+on one bank, other rows               at its queue head. Admits to that bank then wait until it is served.
 the three sources of the release      Taken in one cycle in this order: the release caused by port 0's
 queue                                 completion, the one caused by port 1's completion, the one of a
                                       rejected chunk. Releases leave one a cycle in that order, after all
@@ -311,8 +320,9 @@ AHB access during a core reset or     ERROR on every mapped address. An access t
 the clearing walk                     core when the core reset began ends with ERROR, and a table write
                                       in it may or may not have reached the macro before the walk clears
                                       it.
-AHB transfer while ``fabric_rst_n``   Ignored, with ``ahb_hreadyout`` high. The master must not start a
-is low                                transfer then.
+AHB transfer while ``fabric_rst_n``   Not carried out, with ``ahb_hreadyout`` high, except a transfer whose
+is low                                data phase continues after the pin rises, which is served. The master
+                                      must not start a transfer then.
 AHB transfer in the first cycle       Served: the slave inserts wait states until its synchronized reset
 after ``fabric_rst_n`` rises          has ended.
 ====================================  ==================================================================
@@ -346,11 +356,12 @@ accepted, and is rejected with code 1 until its context is loaded.
 Fabric reset alone
 ^^^^^^^^^^^^^^^^^^
 
-The AHB slave and its side of the crossing are cleared, and ``ahb_hreadyout``
-is high while ``fabric_rst_n`` is low. The core side completes or drops the
-access that it holds as a whole. Traffic on the descriptor, segment,
-completion and release ports continues unchanged, and the tables and registers
-keep their contents.
+The AHB slave and its side of the crossing are cleared. While ``fabric_rst_n``
+is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is 0. Both are gated by the
+pin itself, so they follow it without a clock edge, within one ``fabric_clk``
+period in functional mode. The core side completes or drops the access that it holds as a whole.
+Traffic on the descriptor, segment, completion and release ports continues
+unchanged, and the tables and registers keep their contents.
 
 Test mode
 ---------
@@ -358,4 +369,5 @@ Test mode
 In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at
 1 the reset pins act on the logic directly, bypassing the synchronizers. With
 ``scan_en`` at 1 every flop shifts from ``scan_in`` to ``scan_out`` on sixteen
-chains of at most 800 flops, each on one clock.
+chains of at most 800 flops, each on one clock. Chains 0 to 14 hold the
+``core_clk`` flops and chain 15 the ``fabric_clk`` flops.

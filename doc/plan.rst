@@ -12,8 +12,8 @@ drained.
 The 800 Gb/s NIC holds two instances, one for each 400G transmit pipe. The
 block is one flat ASAP7 level placed by the NIC as a hard macro. It runs at
 1.06 GHz (``core_clk``, 943 ps), takes table loads over an AHB-Lite slave on a
-500 MHz fabric clock, and holds about 48,000 cells and 17 SRAM macros at the
-planned split fan-out of 4.
+500 MHz fabric clock, and holds 17 SRAM macros and about 48,000 cells at a
+split fan-out of 4 (47,440 cells in the first synthesis).
 
 This page is the specification and the implementation plan. You find the
 ports, the bit formats, the register map and the outcome of colliding requests
@@ -48,9 +48,9 @@ flow counters          ``fakeregfile_128x64``  4      1,024 words of 32 bits    
 =====================  ======================  =====  ===========================  ======================
 
 Eight consecutive windows sit in eight different banks, so the up to eight
-windows of one chunk never meet in one bank. The window and context macros
-are single-port and have no write mask. The counter macros have one read and
-one write port and a bit write mask.
+windows of one chunk never meet in one bank. The window, context and weight
+macros are single-port and have no write mask. The counter macros have one read
+and one write port and a bit write mask.
 
 Formats
 -------
@@ -146,26 +146,37 @@ Splitter and lanes
 
 A chunk of ``n`` segments leaves the splitter as ``ceil(n / F)`` groups of up
 to F consecutive segments, one group a cycle, and stays in stage 5 while its
-groups are produced. The held bank registers feed every group, so the earlier
-stages stall and the macros stay free. A rejected chunk yields a single group
-with no lanes and its error code.
+groups are produced. The held bank registers feed every group, and the earlier
+stages stall behind the chunk. A rejected chunk yields a single group with no
+lanes and its error code. A chunk of more than F segments that the window
+checks reject (codes 8 to 10) leaves stage 5 one cycle after its reject group,
+because the check result comes too late in the cycle for the stall signal.
+
+A stalled stage never reads its macro again. Each window bank and the context
+and weight lookup keep the macro output of a stalled stage in a hold register
+(about 1,150 flops in all), so the macros stay free for configuration accesses
+while the pipeline is stalled.
 
 There are F lanes. Each lane has two slots: the stage 7 register (A) and the
 lane register (B). The path is computed between A and B. Lane ``i`` moves from
 A into B when its B slot is empty or issues in that cycle, and A takes the next
 admitted group once every lane has moved.
 
-Each cycle, every path grants at most one B lane: the oldest valid B lane for
-that path, if the path's port has a credit. A lane loaded earlier is older, and
-lanes loaded in the same cycle are ordered by segment index. An F x F age
-matrix keeps the order. A lane whose path repeats an older lane's path, or
-whose port has no credit, waits alone while the others issue. A waiting lane
-always goes before any lane refilled after it, so no segment can be overtaken
-without limit.
+The lanes of one group can therefore reach B in different cycles, and the time
+at which a lane was loaded is not its segment order. The grant follows segment
+order instead. An F x F matrix records which of two B lanes holds the earlier
+segment. Each B lane carries a flag that it came from the group now in A, and
+the paths of the lanes still waiting in A are held in flops. Each cycle, every
+path grants at most one B lane, if its port has a credit: the lane with the
+earliest segment for that path, and only when no earlier segment of the group
+in A waits for the same path. A lane whose path repeats an earlier lane's
+path, or whose port has no credit, waits alone while the others issue.
 
-Within a chunk the segments of one flow leave a port in segment order, and
-chunks of one flow leave a port in chunk order. The order across ports is
-free.
+Segments for one path are thus granted in segment order, and chunks follow
+each other in order because A takes a new group only when every lane of the
+previous one is in B. The segments of one flow leave a port in segment order,
+and a waiting segment is never overtaken by a newer one for its path. The
+order across ports is free.
 
 Crossbar and port queues
 ------------------------
@@ -178,21 +189,20 @@ every edge at which valid and ready are both high.
 
 The lanes see a port's room as credits. Each port starts with three. A grant
 takes one, and one comes back a cycle after each transfer at the pins, from a
-flopped copy of ``segN_valid & segN_ready``. The grant reads only the credit
-counter, so a credit is away for three cycles:
+flopped copy of ``segN_valid & segN_ready``. A returned credit can be granted
+in the cycle in which it arrives, so a credit is away for two cycles:
 
 =====  ==============================================================
 cycle  event
 =====  ==============================================================
 t      grant, crossbar select and queue write (credit taken)
 t+1    segment at the pins, transferred at the closing edge
-t+2    flopped transfer increments the credit counter at the closing edge
-t+3    the credit can be granted again
+t+2    flopped transfer returns the credit, which can be granted again
 =====  ==============================================================
 
-A port that takes one segment a cycle therefore needs three credits, and the
-queue holds three entries so that every credit has a place. With two entries a
-port would carry two segments in three cycles.
+A port that takes one segment a cycle therefore needs two credits, and the
+third is spare. The queue holds three entries so that every credit has a
+place.
 
 Flow counters
 -------------
@@ -210,15 +220,23 @@ own completions in the same writes as its admits. Completions for other rows of
 a busy bank wait in their queue, four entries a port, and ``cplN_ready`` falls
 when the queue is full.
 
-The result for a flow is ``new = old + n - k0 - k1``:
+When the two queue heads need different rows of one bank, a head that has
+waited 16 cycles goes first, and otherwise the ports take turns. A chunk's
+counter read on the bank's read port cancels a completion's read in that cycle.
+A completion served in cycle ``c`` writes the counter in cycle ``c+2``, and its
+release is on ``rel_valid`` in cycle ``c+5``.
 
-* If ``new`` is below zero, the count saturates at zero, the sticky underflow
+The exact result for a flow is ``old + n - k0 - k1``, and the write clamps it
+to the range 0 to ``2^24 - 1`` in one step:
+
+* If the result is below zero, the count becomes zero, the sticky underflow
   bit and the underflow flow are recorded in the status registers, and an error
-  release with code 11 is queued unless ``old + n`` was already zero.
-* Otherwise, if ``new`` is zero and a completion took part, a drain release is
+  release with code 11 is queued unless ``old + n`` was zero.
+* If the result is exactly zero and a completion took part, a drain release is
   queued.
-* The add saturates at ``2^24 - 1``.
 
+When both ports complete the same flow in one cycle, at most one release is
+queued.
 The engine therefore learns every drain, also of a flow that was overshot.
 
 Admit and snoop
@@ -226,21 +244,21 @@ Admit and snoop
 
 A chunk is admitted when its flow's held count is below the ``LIMIT`` register
 and no completion is owed the bank. A chunk larger than the limit is still
-admitted from an empty flow. A chunk at or above the limit holds in stage 6.
-While it holds, completions keep their bank access, and every stage that holds
-a counter value, from its read until its admit, takes each write to its row
-from the bank's write bus. No held value can go stale, and a held chunk cannot
-block the completions that it waits for. ``LIMIT`` resets to its largest value,
-``0xFFFFFF``.
+admitted from an empty flow. A chunk whose flow is at or above the limit holds
+in stage 6. While it holds, completions keep their bank access, and every stage
+that holds a counter value, from its read until its admit, takes each update to
+its row in the cycle in which the bank takes it. No held value can go stale,
+and a held chunk cannot block the completions that it waits for. ``LIMIT``
+resets to its largest value, ``0xFFFFFF``.
 
 Starvation guard
 ^^^^^^^^^^^^^^^^
 
-A flow that streams chunks into one bank would otherwise keep that bank busy
-in every cycle. A completion at the head of a queue that has waited 16 cycles
-for its bank makes the next admit that would take that bank wait one cycle, so
-the completion is served. Admits into a busy bank therefore cannot hold back
-another flow's completion, and with it that flow's release, without limit.
+A flow that streams chunks into one bank would otherwise keep that bank busy in
+every cycle. A completion at the head of a queue that has waited 16 cycles for
+its bank holds every admit into that bank until it is served. Admits into a
+busy bank therefore cannot hold back another flow's completion, and with it
+that flow's release, without limit.
 
 Releases
 ^^^^^^^^
@@ -259,17 +277,18 @@ Configuration
 Tables are loaded and read over the AHB-Lite slave. Configuration accesses do
 not travel with chunks. Each table macro has a port arbiter in which a chunk
 read has priority, and a pending configuration access takes the first cycle in
-which its macro is free. When an access has waited eight cycles, the core
+which its macro is free. For every eight cycles that an access waits, the core
 configuration logic holds ``desc_ready`` low for one cycle, and the bubble
 frees each macro in turn. A chunk that read an entry before a write uses the
 old entry, and one that reads it afterwards uses the new one.
 
 The slave collects a whole table entry in a staging register and sends one
 write when the entry's last word is written, because the single-port macros
-have no write mask. A read fetches the whole entry and returns the addressed
-word. ``LIMIT`` and ``STATUS`` are registers of the core configuration logic
-and never pass through a macro port, so a held chunk cannot block a write that
-would release it.
+have no write mask. The slave answers a staged word itself, and every other
+access waits for the core, so its OKAY means that the core has acted. A read
+fetches the whole entry and returns the addressed word. ``LIMIT`` and
+``STATUS`` are registers of the core configuration logic and never pass through
+a macro port, so a held chunk cannot block a write that would release it.
 
 Pipeline and latency
 --------------------
@@ -299,9 +318,11 @@ against the limit of 11.
 
 A chunk of at most F segments leaves the splitter in one cycle, so the block
 accepts one such chunk a cycle and issues up to F segments a cycle. A longer
-chunk takes ``ceil(n / F)`` cycles. ``SPLIT_FANOUT`` is planned at 4 and can be
-built from 3 to 6 once synthesis has shown the area, because the fan-out moves
-the area most. The segment rate scales with it.
+chunk takes ``ceil(n / F)`` cycles. ``SPLIT_FANOUT`` can be built from 3 to 6
+and moves the area most, and the segment rate scales with it. It is built at 4.
+The first synthesis gave 47,440 cells at F = 4, the value nearest to 48,000
+cells, and 4 is also the largest value that fits the scan chains (section Scan
+and clock gating).
 
 Clocks, resets and crossings
 ----------------------------
@@ -333,12 +354,20 @@ Completions for segments issued before a core reset are not supported.
 
 A fabric reset clears the AHB slave and its side of the crossing. The core
 side completes or drops the access that it holds as a whole. While
-``fabric_rst_n`` is low, ``ahb_hreadyout`` is high as AHB-Lite requires. The
-slave captures each address phase in flops without reset and inserts wait
+``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low as
+AHB-Lite requires. Both are gated directly by the reset pin (the registered
+``ahb_hreadyout`` OR NOT ``fabric_rst_n``, the registered ``ahb_hresp`` AND
+``fabric_rst_n``), and the functional constraints bound this path to one
+fabric period.
+The slave captures each address phase in flops without reset and inserts wait
 states in the data phase of a transfer taken before its synchronized reset has
 ended, so a transfer in the first cycle after ``fabric_rst_n`` rises is
-served. Every access to a core-side address during a core reset or the walk
-gets an ERROR response.
+served.
+
+Every mapped AHB address gets an ERROR response during a core reset and the
+walk. The slave sees the core reset through its own synchronizer, so ERROR
+starts two or three fabric cycles after ``core_rst_n`` falls, and a staged
+table word written in that window gets OKAY.
 
 The configuration crossing is a four-phase request and acknowledge pair
 through two-flop synchronizers. The request data is held stable while the
@@ -352,17 +381,21 @@ Scan and clock gating
 ---------------------
 
 The block has full scan with sixteen chains of at most 800 flops, which never
-mix the two clock domains. With about 9,800 flops (an estimate, see below) one
-chain serves the fabric domain and fifteen chains serve the core at about 630
-flops each. The chains are stitched by location after global placement, and
-``scan_out`` is tied low in the RTL until then. In shift mode ``scan_en`` is 1
-and both clocks run at 10 ns.
+mix the two clock domains. The first synthesis and placement run has 11,925
+flops. The core's 11,558 fill fifteen chains of 770 or 771 flops, and the
+fabric domain's 367 take the sixteenth chain (``scan_in[15]``). Fifteen chains
+hold at most 12,000 core flops, so F = 4 is the largest split fan-out that
+fits, because F = 5 needs about 12,100. The chains are stitched by location
+after global placement, and ``scan_out`` is tied low in the RTL until then. In
+shift mode ``scan_en`` is 1 and both clocks run at 10 ns.
 
 Clock gating is used throughout for register groups with a load enable (stage
 registers that stall, bank read registers, lanes and queue entries). SRAMs,
 clock gates and synchronizers sit behind wrapper modules. The clock gate wraps
 the kit's ICG cell with its test enable tied to ``scan_en``, so every flop
-shifts in scan mode.
+shifts in scan mode. Synthesis also infers clock gates (1,280 in the first
+run) with their test enable tied low, and the scan step joins it to
+``scan_en``.
 
 Floorplan
 ---------
@@ -379,32 +412,33 @@ The utilization counts the standard cells and the macros over the core area:
 
 ::
 
-    A_core = (A_cells + 15,870 um2) / 0.46
+    A_core = (A_cells + 15,871 um2) / 0.46
 
 The macro area is 8 x (16.72 x 84.0) + 5 x (16.72 x 42.0) + 4 x (8.36 x 33.6)
-= 11,236 + 3,511 + 1,124 = 15,870 um2. The die is ``W = 1.5 H`` and the core
+= 11,236 + 3,511 + 1,124 = 15,871 um2. The die is ``W = 1.5 H`` and the core
 is inset from it by a margin ``m`` on every side, so
-``(W - 2m)(H - 2m) = A_core``. The plan takes ``m = 2 um`` for the pins'
-access and the ends of the rails.
+``(W - 2m)(H - 2m) = A_core``. The margin ``m = 2.16 um`` leaves room for the
+pins' access and the ends of the rails, and it keeps the core on a grid of
+2.16 um, which is a whole number of rows (0.27 um) and of M4 tracks
+(0.048 um).
 
-The cell area comes from the first synthesis, which has not been run. The
-planning estimate for 48,000 cells is about 9,800 flops, which become scan
-flops of 0.36 um2 (3,570 um2), and 38,200 other cells at an average of
-0.07 um2 (2,670 um2), about 6,250 um2 in all. The largest flop groups are the
-port queues (3,072), the lanes and stage 6 (about 2,100) and the bank read
-registers (1,024). This gives:
+The cell area comes from the first synthesis and placement run: 47,440 cells
+at ``SPLIT_FANOUT`` = 4, of which 11,925 are registers and 1,280 inferred clock
+gates, with a standard-cell area of 7,210 um2 before the scan flops are swapped
+in. This gives:
 
-=====================  ==================================  ====================
-item                   formula                             estimate
-=====================  ==================================  ====================
-core area              (6,250 + 15,870) / 0.46             48,090 um2
-die                    solve ``(1.5H - 4)(H - 4) = A``     273.6 x 182.4 um
-core                   die less 2 um on each side          269.6 x 178.4 um
-=====================  ==================================  ====================
+=====================  ===========================================  ====================
+item                   formula                                      first run
+=====================  ===========================================  ====================
+core area              (7,210 + 15,871) / 0.46                      50,176 um2
+die                    solve ``(1.5H - 4.32)(H - 4.32) = A``        279.7 x 186.5 um
+core                   ``H - 4.32`` and ``A`` over it, snapped      276.48 x 181.44 um
+die, snapped           core and 2.16 um on each side                280.80 x 185.76 um
+=====================  ===========================================  ====================
 
-These figures are estimates until the first synthesis gives the cell area.
-The core is then snapped to whole rows (0.27 um) and sites (0.054 um), and the
-outline is frozen.
+The core height is snapped to 2.16 um and its width to 0.432 um (eight sites).
+The snapped core is 50,165 um2, at 46.0% utilization. The outline is fixed at
+RTL freeze.
 
 Placement
 ^^^^^^^^^
@@ -474,7 +508,7 @@ the read registers sit there. The address and clock pins lie at the north end,
 where the address flops sit.
 
 The north row then needs 8 x 16.72 + 4 x 14 plus about 2 um between pairs,
-about 196 um of the 269.6 um core width. The rest holds the west column and
+about 196 um of the 276.48 um core width. The rest holds the west column and
 the east strip, whose 524 broadcast lane wires (F = 4 lanes of 131 bits) need
 about 16 um of vertical tracks, so the strip is planned at about 20 um.
 
@@ -618,29 +652,30 @@ The testbench is self-checking and written from this specification and
 counters predicts every segment and release, and a scoreboard fails on any
 lost, duplicated or wrong one. Its runs are:
 
-================  ==================================================================
-run               covers
-================  ==================================================================
-workload          sustained random traffic with every ready high, which prints
-                  ``chunk_rate``, ``segment_rate``, ``split_fanout`` and, on the
-                  idle block first, ``latency_cycles``, and gives the activity for
-                  power
-flow_update       one flow streaming chunks with its completions returned every
-                  cycle, which prints ``flow_update_rate``
-errors            every error code, in combinations that check the priority order,
-                  and completion underflow
-config            every word of every table written and read back, staging,
-                  the register map, unmapped and wrong-size accesses, table writes
-                  during chunk reads
-backpressure      ready toggling and random on every segment port, full completion
-                  and release queues
-reset_core        core reset alone in mid-traffic, AHB accesses during the reset and
-                  the walk, a descriptor and an access in the first cycle after it
-reset_fabric      fabric reset alone in mid-traffic, an AHB write in the first cycle
-                  after it ends, read back
-review            the failing cases of *Design review*
-cases             the directed cases kept with the tests
-================  ==================================================================
+=================  ==================================================================
+run                covers
+=================  ==================================================================
+workload           sustained traffic with every ready high, which prints
+                   ``chunk_rate``, ``segment_rate``, ``split_fanout`` and, on the idle
+                   block first, ``latency_cycles``, and gives the activity for power
+flow_update        one flow streaming chunks with its completions returned every
+                   cycle, which prints ``flow_update_rate``
+core_reset         core reset alone in mid-traffic, AHB accesses during the reset and
+                   the walk, a descriptor and a completion in the first cycle after it
+fabric_reset       fabric reset alone in mid-traffic, an AHB write in the first cycle
+                   after it ends, read back
+tables             every word of every table written and read back, staging, the
+                   register map, unmapped and wrong-size accesses, table accesses
+                   under chunk traffic
+limit              held chunks, snooped counter values, underflow and the starvation
+                   guard
+paths              per-flow path choice against the weights, unequal weights, and a
+                   waiting segment against a stream of newer ones for its path
+ready              ready toggling, random and stopped on the segment ports
+errors             every rejection code with its priority order
+random             random chunks, tables, ready patterns and completion gaps
+replay             the directed and the random case kept with the tests, one run each
+=================  ==================================================================
 
 The sign-off command checks the testbench on the RTL and the netlists with
 coverage and mutants, equivalence, clock-domain crossings, setup and hold in

@@ -45,7 +45,7 @@ cycle     work                                                         unit
           round-robin position
 8         path choice, lanes refilled (path known on entry)            par_path_choice,
                                                                        par_lanes
-9         oldest-first grant per path, crossbar, port queue write;     par_lanes,
+9         segment-order grant per path, crossbar, port queue write;    par_lanes,
           the queue's output flops drive the pins                      par_crossbar,
                                                                        par_port_queue
 ========  ===========================================================  ===============
@@ -57,7 +57,10 @@ position from the counter word into the path choice.
 
 A chunk with more than F segments stays in stage 5 for ``ceil(n/F)`` cycles:
 the splitter reads the held bank registers once per group, and stages 0 to 4
-stall behind it. A stalled stage keeps its macro's output in its own register.
+stall behind it. A stalled stage never reads its macro again. Each
+``par_window_bank`` and ``par_lookup`` keep the macro output in a hold register
+while their stage stalls (about 1,150 flops in all), so the macros stay free
+for configuration accesses.
 
 Unit list
 ---------
@@ -83,7 +86,7 @@ par_window_bank             one window bank: address flops, macro, arbiter,
 par_splitter                window checks, group generation, bank select
 par_admit                   admit stage, remote address add, position
 par_path_choice             calendar position to path, one lane
-par_lanes                   F lanes, age order, per-path grant, credits
+par_lanes                   F lanes, segment order, per-path grant, credits
 par_crossbar                F-to-1 select in front of each port queue
 par_port_queue              three-entry queue whose head drives a segment port
 par_flow_counters           four counter banks, merged updates, snoop, admit
@@ -110,7 +113,9 @@ signal                 width    meaning
 =====================  =======  ===================================================
 s5_valid               1        a chunk sits in stage 5
 s5_ready               1        from the splitter: the chunk leaves stage 5 at this
-                                edge (its last group is produced, or it is rejected)
+                                edge (its last group is produced, or it is rejected;
+                                a chunk of more than F segments rejected by the
+                                window checks leaves one cycle after its group)
 s5_flow                10       descriptor flow
 s5_offset              56       descriptor offset
 s5_length              30       descriptor length
@@ -179,13 +184,25 @@ release_room           1       from ctr   the release queue can take three entri
 =====================  ======  =========  =============================================
 
 The counters keep the read chunks in order (at most two between read and
-admit). Every held value takes each write to its row until it is admitted or
-dropped.
+admit). Every held value takes each update to its row, in the cycle in which
+the bank takes it, until it is admitted or dropped.
 
 Lane interface from ``par_lanes`` to the crossbar and queues: for each port
 ``p``, ``grant_valid[p]`` and ``grant_lane[p]`` select one of the F lane
-registers; ``credit_return[p]`` comes back from the queue one cycle after a
-transfer at the pins.
+registers, and ``credit_return[p]`` comes back from the queue one cycle after a
+transfer at the pins. A returned credit can be granted in the cycle in which it
+arrives, so the credit loop is two cycles long against three entries.
+
+``par_admit`` loads a group into the stage 7 slots (A) once every lane of the
+previous group has moved on. Lane ``i`` moves into its lane register (B) when
+that register is empty or issues, so the lanes of one group can reach B in
+different cycles. The grant therefore follows segment order, not load time.
+An F x F matrix records which of two B lanes holds the earlier segment, each B
+lane carries a flag that it came from the group now in A, and the paths of the
+lanes still in A are held in flops. A lane in B is granted only when no earlier
+segment for its path waits in A or B. Segments of one flow on one port thus
+leave in segment order, and a waiting segment is never overtaken by a newer one
+for its path.
 
 Configuration access, from ``par_config`` to every table unit (a request is
 held until its acknowledge):
@@ -206,10 +223,10 @@ clear_row              8       the row that the walk writes to zero this cycle
 =====================  ======  =========================================================
 
 A table unit serves a request in a cycle in which no chunk uses its macro, and
-acknowledges it in the next cycle. ``par_config`` raises ``cfg_bubble`` when a
-request has waited eight cycles. During the walk every table unit and counter
-bank writes zero to ``clear_row`` (context and window valid bits; counter rows
-below 128), and ``core_ready`` is low.
+acknowledges it in the next cycle. ``par_config`` raises ``cfg_bubble`` for one
+cycle after every eight cycles that a request waits. During the walk every
+table unit and counter bank writes zero to ``clear_row`` (whole context and
+window entries, counter rows below 128), and ``core_ready`` is low.
 
 Signals from ``par_config`` to the rest of the core: ``core_ready`` (reset and
 walk over), ``count_limit`` (24 bits, resets to its largest value). From the
