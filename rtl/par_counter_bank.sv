@@ -7,10 +7,13 @@ module par_counter_bank
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic [COUNT_WIDTH-1:0]     count_limit,
 
   input  logic                       chunk_read,
   input  logic [6:0]                 chunk_row,
+  input  logic                       chunk_half,
   output logic [63:0]                chunk_data,
+  output logic                       chunk_below,
 
   input  logic                       fetch_valid,
   input  logic [6:0]                 fetch_row,
@@ -84,10 +87,21 @@ module par_counter_bank
 
   logic        chunk_hit_write;
   logic        chunk_hit_last;
+  logic        chunk_swap;
+  logic [63:0] chunk_row_value;
+  logic        read_below;
+  logic        last_write_below;
 
+  logic        limit_nonzero;
   logic        clear_write;
   logic [63:0] old_row;
   logic [63:0] new_row;
+  logic [24:0] add_change [2];
+  logic        new_below;
+  logic [24:0] chunk_change;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [26:0] chunk_excess;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0]  half_written;
   logic [1:0]  half_underflow;
   logic [1:0]  half_error;
@@ -166,7 +180,6 @@ module par_counter_bank
     logic [21:0]                decrement0;
     logic [21:0]                decrement1;
     logic [24:0]                change;
-    logic [24:0]                add_change;
     logic [7:0]                 add_increment;
     logic                       add_raised;
     logic                       add_lowered;
@@ -186,7 +199,7 @@ module par_counter_bank
     assign change = 25'(increment) - 25'(decrement0) - 25'(decrement1);
 
     always_ff @(posedge clk) begin
-      add_change <= change;
+      add_change[h] <= change;
       add_increment <= increment[7:0];
       add_raised <= increment != '0;
       add_lowered <= (decrement0 != '0) | (decrement1 != '0);
@@ -196,7 +209,7 @@ module par_counter_bank
     // Signed 26-bit sum: the count plus n stays below 2^25 and the
     // completions take it no lower than -2^23.
     assign old_count = old_row[32*h +: COUNT_WIDTH];
-    assign total = 26'(old_count) + {add_change[24], add_change};
+    assign total = 26'(old_count) + {add_change[h][24], add_change[h]};
     assign negative = total[25];
     assign saturated = ~total[25] & total[24];
     assign new_count = negative ? '0 : (saturated ? COUNT_MAX : total[COUNT_WIDTH-1:0]);
@@ -207,6 +220,15 @@ module par_counter_bank
     assign half_written[h] = add_written;
     assign new_row[32*h +: 32] = {old_row[32*h + COUNT_WIDTH +: 8] + add_increment, new_count};
   end
+
+  // Compare the chunk's half of the merged row with the limit in the same
+  // sum as the merge. No count is below a limit of zero, and a saturated
+  // count is never below any.
+  assign limit_nonzero = count_limit != '0;
+  assign chunk_change = add_change[chunk_swap];
+  assign chunk_excess = 27'(old_row[32*chunk_swap +: COUNT_WIDTH]) + {{2{chunk_change[24]}}, chunk_change}
+                      - 27'(count_limit);
+  assign new_below = limit_nonzero & chunk_excess[26];
 
   // Write port: the clearing walk, else the merged update
   assign clear_write = clear_active & ~clear_row[7];
@@ -245,17 +267,28 @@ module par_counter_bank
   always_ff @(posedge clk) begin
     chunk_hit_write <= register_valid & (register_row == chunk_row);
     chunk_hit_last <= write_enable & (write_address == chunk_row);
+    chunk_swap <= chunk_half;
   end
+
+  // Compare the chunk's own half with the limit
+  assign read_below = read_data[32*chunk_swap +: COUNT_WIDTH] < count_limit;
+  assign last_write_below = last_write_data[32*chunk_swap +: COUNT_WIDTH] < count_limit;
 
   always_comb begin
     if (chunk_hit_write) begin
-      chunk_data = new_row;
+      chunk_row_value = new_row;
+      chunk_below = new_below;
     end else if (chunk_hit_last) begin
-      chunk_data = last_write_data;
+      chunk_row_value = last_write_data;
+      chunk_below = last_write_below;
     end else begin
-      chunk_data = read_data;
+      chunk_row_value = read_data;
+      chunk_below = read_below;
     end
   end
+
+  // Put the chunk's own half in the low bits
+  assign chunk_data = chunk_swap ? {chunk_row_value[31:0], chunk_row_value[63:32]} : chunk_row_value;
 
   // Releases and underflows, registered one cycle after the write
   always_ff @(posedge clk) begin

@@ -16,6 +16,7 @@ module par_cpl_queue
   output logic [9:0]  head_flow,
   output logic [21:0] head_count,
   output logic        head_owed,
+  output logic        head_owed_next,
   input  logic        head_pop
 );
 
@@ -84,5 +85,8 @@ module par_cpl_queue
   assign head_flow = entry[0][CPL_FLOW_LSB +: 10];
   assign head_count = entry[0][CPL_COUNT_LSB +: 22];
   assign head_owed = wait_cycles == WAIT_LIMIT;
+
+  // Owed in the next cycle unless the head is popped now
+  assign head_owed_next = head_valid & (wait_cycles >= WAIT_LIMIT - 1'b1);
 
 endmodule

@@ -41,6 +41,11 @@ module par_flow_counters
   localparam int BANKS = COUNTER_BANKS;
   localparam logic [COUNT_WIDTH-1:0] COUNT_MAX = '1;
 
+  // Exchange the halves of a row
+  function automatic logic [63:0] swap_halves(input logic [63:0] row, input logic swap);
+    return swap ? {row[31:0], row[63:32]} : row;
+  endfunction
+
   // Merged update of one row as the bank will write it
   function automatic logic [63:0] merge_row(
     input logic [63:0]                row,
@@ -79,74 +84,79 @@ module par_flow_counters
   logic [9:0]  head_flow [2];
   logic [21:0] head_count [2];
   logic        head_owed [2];
+  logic        head_owed_next [2];
   logic        served [2];
 
   par_cpl_queue u_cpl_queue0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .core_ready   (core_ready),
-    .release_room (release_room),
-    .cpl_valid    (cpl0_valid),
-    .cpl_ready    (cpl0_ready),
-    .cpl_data     (cpl0_data),
-    .head_valid   (head_valid[0]),
-    .head_flow    (head_flow[0]),
-    .head_count   (head_count[0]),
-    .head_owed    (head_owed[0]),
-    .head_pop     (served[0])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_ready     (core_ready),
+    .release_room   (release_room),
+    .cpl_valid      (cpl0_valid),
+    .cpl_ready      (cpl0_ready),
+    .cpl_data       (cpl0_data),
+    .head_valid     (head_valid[0]),
+    .head_flow      (head_flow[0]),
+    .head_count     (head_count[0]),
+    .head_owed      (head_owed[0]),
+    .head_owed_next (head_owed_next[0]),
+    .head_pop       (served[0])
   );
 
   par_cpl_queue u_cpl_queue1 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .core_ready   (core_ready),
-    .release_room (release_room),
-    .cpl_valid    (cpl1_valid),
-    .cpl_ready    (cpl1_ready),
-    .cpl_data     (cpl1_data),
-    .head_valid   (head_valid[1]),
-    .head_flow    (head_flow[1]),
-    .head_count   (head_count[1]),
-    .head_owed    (head_owed[1]),
-    .head_pop     (served[1])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_ready     (core_ready),
+    .release_room   (release_room),
+    .cpl_valid      (cpl1_valid),
+    .cpl_ready      (cpl1_ready),
+    .cpl_data       (cpl1_data),
+    .head_valid     (head_valid[1]),
+    .head_flow      (head_flow[1]),
+    .head_count     (head_count[1]),
+    .head_owed      (head_owed[1]),
+    .head_owed_next (head_owed_next[1]),
+    .head_pop       (served[1])
   );
 
-  // Read chunk records, oldest first
+  // Read chunk records, oldest first. A record keeps its own half of the
+  // row in bits [31:0] and the other half in [63:32].
   logic        record_valid [2];
   logic        record_loading [2];
   logic [9:0]  record_flow [2];
   logic [63:0] record_value [2];
   logic        oldest;
+  logic        admit_select;
   logic        younger;
 
+  // Both outcomes of the last cycle's admit_fire are kept, and the flop of
+  // the outcome selects one at the start of the cycle. This keeps the late
+  // admit_fire out of the sums, which synthesis would else share across it.
+  logic [63:0] record_idle [2];
+  logic [63:0] record_fired [2];
+  logic        record_fire [2];
+
+  // Admit outputs of each record, registered from its next value
+  logic        record_ok [2];
+  logic [7:0]  record_position [2];
+
   logic [9:0]  oldest_flow;
-  logic [63:0] oldest_value;
-  logic        slot_owed [2];
-  logic        slot_ok [2];
-  logic [7:0]  slot_position [2];
+  logic [63:0] oldest_row;
 
   assign younger = ~oldest;
   assign oldest_flow = record_flow[oldest];
-  assign oldest_value = record_value[oldest];
+  assign oldest_row = swap_halves(record_value[oldest], oldest_flow[9]);
 
-  // Judge both records, then pick the oldest, to keep admit_ok early.
-  // A starved completion owed the record's bank holds the admit.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_owed[s] = 1'b0;
-      for (int p = 0; p < 2; p++) begin
-        if (head_valid[p] && head_owed[p] && head_flow[p][1:0] == record_flow[s][1:0]) begin
-          slot_owed[s] = 1'b1;
-        end
-      end
-      slot_ok[s] = record_valid[s] & ~record_loading[s] & ~slot_owed[s]
-                 & (record_value[s][32*record_flow[s][9] +: COUNT_WIDTH] < count_limit);
-      slot_position[s] = record_value[s][32*record_flow[s][9] + COUNT_WIDTH +: 8];
+      record_value[s] = record_fire[s] ? record_fired[s] : record_idle[s];
     end
   end
 
-  assign admit_ok = slot_ok[oldest];
-  assign admit_position = slot_position[oldest];
+  // Select the admit outputs by a copy of the oldest pointer that drives
+  // nothing else, to keep the select fast
+  assign admit_ok = record_ok[admit_select];
+  assign admit_position = record_position[admit_select];
 
   // Completion service
   logic       service_on;
@@ -213,6 +223,7 @@ module par_flow_counters
 
   // Counter banks
   logic [63:0] chunk_data [BANKS];
+  logic        chunk_below [BANKS];
   logic [9:0]  result0_flow [BANKS];
   logic        result0_release [BANKS];
   logic        result0_error [BANKS];
@@ -248,15 +259,15 @@ module par_flow_counters
       if (admit_here) begin
         update_row = oldest_flow[8:2];
         update_from_record = 1'b1;
-        update_record_value = oldest_value;
+        update_record_value = oldest_row;
       end else if (pick0) begin
         update_row = head_flow[0][8:2];
         update_from_record = from_record[0];
-        update_record_value = record_value[record_pick[0]];
+        update_record_value = swap_halves(record_value[record_pick[0]], record_flow[record_pick[0]][9]);
       end else begin
         update_row = head_flow[1][8:2];
         update_from_record = from_record[1];
-        update_record_value = record_value[record_pick[1]];
+        update_record_value = swap_halves(record_value[record_pick[1]], record_flow[record_pick[1]][9]);
       end
     end
 
@@ -265,9 +276,12 @@ module par_flow_counters
     ) u_bank (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .count_limit         (count_limit),
       .chunk_read          (chunk_read),
       .chunk_row           (cnt_read_flow[8:2]),
+      .chunk_half          (cnt_read_flow[9]),
       .chunk_data          (chunk_data[b]),
+      .chunk_below         (chunk_below[b]),
       .fetch_valid         (fetch0 | fetch1),
       .fetch_row           (fetch0 ? head_flow[0][8:2] : head_flow[1][8:2]),
       .update_valid        (update_valid),
@@ -297,55 +311,164 @@ module par_flow_counters
   end
 
   // Follow every update to a record's row in the cycle it is chosen.
-  // Both outcomes of the late admit_fire are computed and selected last.
-  logic [63:0] slot_next [2];
+  // Both outcomes of the late admit_fire are computed, and only the admit
+  // outputs select between them in this cycle.
+  logic        limit_nonzero;
+  logic [63:0] idle_next [2];
+  logic [63:0] idle_merged [2];
+  logic [63:0] fired_next [2];
+  logic        below_next [2];
+  logic        fire_here [2];
   logic        copy_match [2];
-  logic [63:0] copy_value;
+  logic        copy_source;
+  logic        copy_swap;
+  logic        copy_fire;
+  logic [63:0] copy_idle;
+  logic [63:0] copy_fired;
   logic        target;
   logic        retire;
+  logic        owed_next [2];
+  logic        ok_next [2];
+  logic [7:0]  position_next [2];
+
+  assign limit_nonzero = count_limit != '0;
+
+  // Compare the two records' flows when one of them is loaded, so that no
+  // update mask waits for the oldest pointer's select or a flow compare
+  logic       rows_equal;
+  logic       banks_equal;
+  logic       halves_differ;
+  logic [9:0] other_flow;
+
+  assign other_flow = record_flow[~target];
+
+  always_ff @(posedge clk) begin
+    if (cnt_read_valid) begin
+      rows_equal <= other_flow[8:0] == cnt_read_flow[8:0];
+      banks_equal <= other_flow[1:0] == cnt_read_flow[1:0];
+      halves_differ <= other_flow[9] ^ cnt_read_flow[9];
+    end
+  end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic        take0;
-    logic        take1;
-    logic        on_admit_row;
-    logic        fire_here;
-    logic [63:0] value_without;
-    logic [63:0] value_with;
+    logic       is_oldest;
+    logic       match0;
+    logic       match1;
+    logic       take0;
+    logic       take1;
+    logic       on_admit_row;
+    logic       with0;
+    logic       with1;
+    logic       admit_other;
+    logic       cpl0_other;
+    logic       cpl1_other;
+    logic       add_admit;
+    logic       add_cpl0;
+    logic       add_cpl1;
+    logic [7:0] below_case;
 
-    assign take0 = choose[0] & (head_flow[0][8:0] == record_flow[s][8:0]);
-    assign take1 = choose[1] & (head_flow[1][8:0] == record_flow[s][8:0]);
-    assign on_admit_row = record_flow[s][8:0] == oldest_flow[8:0];
-    assign fire_here = admit_fire & (record_flow[s][1:0] == oldest_flow[1:0]);
+    assign is_oldest = oldest == 1'(s);
+    assign match0 = head_flow[0][8:0] == record_flow[s][8:0];
+    assign match1 = head_flow[1][8:0] == record_flow[s][8:0];
+    assign take0 = choose[0] & match0;
+    assign take1 = choose[1] & match1;
+    assign on_admit_row = is_oldest | rows_equal;
+    assign with0 = on_admit_row & head_valid[0] & service_on & match0;
+    assign with1 = on_admit_row & head_valid[1] & service_on & match1;
+    assign fire_here[s] = admit_fire & ~record_loading[s] & (is_oldest | banks_equal);
 
-    assign value_without = merge_row(record_value[s], 1'b0, oldest_flow[9], admit_nseg,
-                                     take0, head_flow[0][9], head_count[0],
-                                     take1, head_flow[1][9], head_count[1]);
-    assign value_with = merge_row(record_value[s], on_admit_row, oldest_flow[9], admit_nseg,
-                                  on_admit_row & with_admit[0], head_flow[0][9], head_count[0],
-                                  on_admit_row & with_admit[1], head_flow[1][9], head_count[1]);
+    // Name each update's half as seen from the record
+    assign admit_other = ~is_oldest & halves_differ;
+    assign cpl0_other = head_flow[0][9] ^ record_flow[s][9];
+    assign cpl1_other = head_flow[1][9] ^ record_flow[s][9];
 
-    assign slot_next[s] = record_loading[s] ? chunk_data[record_flow[s][1:0]]
-                        : (fire_here ? value_with : value_without);
+    assign fired_next[s] = merge_row(record_value[s], on_admit_row, admit_other, admit_nseg,
+                                     with0, cpl0_other, head_count[0],
+                                     with1, cpl1_other, head_count[1]);
+    assign idle_merged[s] = merge_row(record_value[s], 1'b0, admit_other, admit_nseg,
+                                      take0, cpl0_other, head_count[0],
+                                      take1, cpl1_other, head_count[1]);
+    assign idle_next[s] = record_loading[s] ? chunk_data[record_flow[s][1:0]] : idle_merged[s];
+
+    // Compare the record's own count with the limit for every set of updates
+    // that can reach it. The sums start from flops, and the late choice of
+    // updates only selects one sign. A saturated count is never below the
+    // limit, and a count that saturates at zero is below any limit but zero.
+    for (genvar c = 0; c < 8; c++) begin : g_case
+      // verilator lint_off UNUSEDSIGNAL
+      logic [26:0] excess;
+      // verilator lint_on UNUSEDSIGNAL
+
+      assign excess = 27'(record_value[s][COUNT_WIDTH-1:0])
+                    + ((c & 1) != 0 ? 27'(admit_nseg) : 27'd0)
+                    - ((c & 2) != 0 ? 27'(head_count[0]) : 27'd0)
+                    - ((c & 4) != 0 ? 27'(head_count[1]) : 27'd0)
+                    - 27'(count_limit);
+      assign below_case[c] = excess[26];
+    end
+
+    assign add_admit = fire_here[s] & on_admit_row & ~admit_other;
+    assign add_cpl0 = ~cpl0_other & (fire_here[s] ? with0 : take0);
+    assign add_cpl1 = ~cpl1_other & (fire_here[s] ? with1 : take1);
+
+    assign below_next[s] = record_loading[s] ? chunk_below[record_flow[s][1:0]]
+                         : limit_nonzero & below_case[{add_cpl1, add_cpl0, add_admit}];
+    assign position_next[s] = fire_here[s] ? fired_next[s][COUNT_WIDTH +: 8] : idle_next[s][COUNT_WIDTH +: 8];
     assign copy_match[s] = record_valid[s] & (record_flow[s][8:0] == cnt_read_flow[8:0]);
   end
 
-  // A new record copies a record of the same row, else loads from its bank
+  // A new record copies a record of the same row, else loads from its bank.
+  // Its chunk reaches the admit two cycles later at the earliest, so its
+  // admit outputs are first formed in the cycle after the copy or read.
   assign target = record_valid[younger] ? oldest : younger;
   assign retire = admit_fire | admit_drop;
-  assign copy_value = copy_match[younger] ? slot_next[younger] : slot_next[oldest];
+  assign copy_source = copy_match[younger] ? younger : oldest;
+  assign copy_swap = record_flow[copy_source][9] ^ cnt_read_flow[9];
+  assign copy_fire = fire_here[copy_source];
+  assign copy_idle = swap_halves(idle_next[copy_source], copy_swap);
+  assign copy_fired = swap_halves(fired_next[copy_source], copy_swap);
+
+  // Find starved completions owed a record's bank in the next cycle
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      owed_next[s] = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (head_owed_next[p] && !served[p] && head_flow[p][1:0] == record_flow[s][1:0]) begin
+          owed_next[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Admit condition of each record in the next cycle
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (cnt_read_valid && target == 1'(s)) begin
+        ok_next[s] = 1'b0;
+      end else if (retire && oldest == 1'(s)) begin
+        ok_next[s] = 1'b0;
+      end else begin
+        ok_next[s] = record_valid[s] & below_next[s] & ~owed_next[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest <= 1'b0;
+      admit_select <= 1'b0;
       for (int s = 0; s < 2; s++) begin
         record_valid[s] <= 1'b0;
         record_loading[s] <= 1'b0;
+        record_ok[s] <= 1'b0;
       end
     end else begin
       if (retire || !record_valid[oldest]) begin
         oldest <= younger;
+        admit_select <= younger;
       end
       for (int s = 0; s < 2; s++) begin
+        record_ok[s] <= ok_next[s];
         if (cnt_read_valid && target == 1'(s)) begin
           record_valid[s] <= 1'b1;
           record_loading[s] <= ~(copy_match[0] | copy_match[1]);
@@ -361,11 +484,25 @@ module par_flow_counters
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
+      record_position[s] <= position_next[s];
       if (cnt_read_valid && target == 1'(s)) begin
         record_flow[s] <= cnt_read_flow;
-        record_value[s] <= copy_value;
+      end
+
+      // Take the bank data last, because it comes through the bank's adder.
+      // A loading record is never the target of a new read.
+      if (record_loading[s]) begin
+        record_idle[s] <= chunk_data[record_flow[s][1:0]];
+        record_fired[s] <= fired_next[s];
+        record_fire[s] <= 1'b0;
+      end else if (cnt_read_valid && target == 1'(s)) begin
+        record_idle[s] <= copy_idle;
+        record_fired[s] <= copy_fired;
+        record_fire[s] <= copy_fire;
       end else begin
-        record_value[s] <= slot_next[s];
+        record_idle[s] <= idle_merged[s];
+        record_fired[s] <= fired_next[s];
+        record_fire[s] <= fire_here[s];
       end
     end
   end
