@@ -46,6 +46,8 @@ module par_config
   logic [2:0]  wait_count;
   logic        waiting;
   logic [31:0] register_rdata;
+  logic        entry_valid;
+  logic [127:0] entry_data;
   logic [31:0] entry_word;
 
   // Walk every row once after the core reset
@@ -130,14 +132,30 @@ module par_config
     end
   end
 
+  // Register the table's entry before the word select
+  // The entry comes straight from macro outputs across the die, so it gets a cycle of its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= cfg_req && cfg_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_req && cfg_ack) begin
+      entry_data <= cfg_rdata;
+    end
+  end
+
   // Answer the crossing
-  assign entry_word = cfg_rdata[32 * access_word +: 32];
+  assign entry_word = entry_data[32 * access_word +: 32];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_done <= 1'b0;
     end else begin
-      access_done <= (access_start && !table_access) || (cfg_req && cfg_ack);
+      access_done <= (access_start && !table_access) || entry_valid;
     end
   end
 
@@ -145,7 +163,7 @@ module par_config
     if (access_start) begin
       access_error <= !core_ready;
       access_rdata <= register_rdata;
-    end else if (cfg_req && cfg_ack) begin
+    end else if (entry_valid) begin
       access_error <= 1'b0;
       access_rdata <= entry_word;
     end

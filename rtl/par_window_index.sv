@@ -110,6 +110,7 @@ module par_window_index
   logic [63:0] masked_weights;
   logic [10:0] weight_sum;
   logic [3:0]  error_code;
+  logic        early_error;
   chunk_t      chunk;
 
   // Stages 3 to 5
@@ -248,12 +249,17 @@ module par_window_index
     end
   end
 
+  // Skip the bank reads of a chunk with an early error
+  // Errors 5 to 7 come from the index adders and are left out, so the bank enables wait for no
+  // carry chain; a chunk with one of them reads banks whose data the splitter then ignores.
+  assign early_error = s2_error_context | s2_error_zero | s2_error_rank | s2_error_past_rank;
+
   // Place each touched window in its bank
   for (genvar b = 0; b < WINDOW_BANKS; b++) begin : g_banks
     logic [2:0] distance;
 
     assign distance = 3'(b) - index_first[2:0];
-    assign bank_use[b] = (error_code == ERR_NONE) & (distance <= window_spread[2:0]);
+    assign bank_use[b] = !early_error & (distance <= window_spread[2:0]);
     assign bank_row[b] = 8'((index_first + {8'd0, distance}) >> 3);
   end
 
