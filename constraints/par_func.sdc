@@ -18,6 +18,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# Slew limit
+# The SRAM views allow 227 ps at their pins and no more, and the broadcast buses to the window
+# banks span the north edge; a design-wide limit makes repair buffer them.
+set_max_transition 227 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -30,6 +30,14 @@ repair_design
 
 # Place in detail
 detailed_placement
+
+# Repair setup at the slow corner, then legalize again
+# The configuration buses fan out from the west column to every table macro; without this the
+# placed slack reflects unsized buffer chains on them rather than the logic. Repair comes after
+# legalization because buffers that it drops into a fenced unit's region would be moved far out.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 write_db $::env(RESULTS)/3_place.odb
