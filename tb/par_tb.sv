@@ -41,6 +41,7 @@ module par_tb;
   // Ports
   logic          core_rst_n = 1'b0;
   logic          fabric_rst_n = 1'b0;
+  logic          test_mode = 1'b0;
   logic          desc_valid;
   logic          desc_ready;
   logic [127:0]  desc_data;
@@ -114,7 +115,7 @@ module par_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'd0),
     .scan_out      (scan_out)
   );
@@ -171,6 +172,7 @@ module par_tb;
   int     bench_errors = 0;
   longint watchdog_cycles = 60000;
   localparam logic [63:0] EQUAL_WEIGHTS = 64'h0101_0101_0101_0101;
+  localparam logic [63:0] SKIP_PATH_3 = 64'h0101_0101_0001_0101;
   localparam logic [47:0] REMOTE_BASE = 48'h0A00_0000_0000;
   localparam int PAGE = 4096;
 
@@ -520,6 +522,17 @@ module par_tb;
     end
   endtask
 
+  // Read back the valid bits that the clearing walk zeroes, over four rows of every window bank
+  task automatic check_cleared(input string phase);
+    logic [31:0] data;
+    reg_read(context_address(0, 0), data);
+    if (data[0] !== 1'b0) fail($sformatf("%s: context 0 still valid", phase));
+    for (int i = 0; i < 32; i++) begin
+      reg_read(window_address(i, 0), data);
+      if (data[0] !== 1'b0) fail($sformatf("%s: window %0d in bank %0d still valid", phase, i, i % 8));
+    end
+  endtask
+
   // Core reset alone in mid-traffic, with the engine and transport reset with it
   task automatic test_core_reset();
     longint release_cycle;
@@ -627,10 +640,72 @@ module par_tb;
     reg_expect(ADDR_UNDERFLOW_FLOW, 32'h3FF, 32'd9);
     reg_write(ADDR_STATUS, 32'h2);
     reg_expect(ADDR_STATUS, 32'h3, 32'h1);
-    reg_read(context_address(0, 0), data);
-    if (data[0] !== 1'b0) fail("context 0 still valid after the core reset");
-    reg_read(window_address(3, 0), data);
-    if (data[0] !== 1'b0) fail("window 3 still valid after the core reset");
+    check_cleared("after the core reset");
+
+    // Each chunk over eight windows meets one cleared bank, walking from bank 7 down to bank 0
+    $display("%0.3f ns: chunks over eight windows with one cleared bank each", $realtime);
+    write_context(0, context_entry(1'b1, 11'd0, 16'd2, 4'd4, 6'd16, PAGE_4K, 8'hFF));
+    configure_windows(8, 8, 32'h1_0000);
+    scoreboard.clear_statistics();
+    for (int first = 7; first >= 0; first--) begin
+      engine.push(chunk(0, 0, longint'(first) * 32'h1_0000, 8 * 32'h1_0000, first));
+      wait_quiet();
+      write_window(first, standard_window(first, 32'h1_0000));
+    end
+    if (scoreboard.code_releases[ERR_WINDOW_INVALID] != 8) begin
+      fail($sformatf("%0d of 8 chunks over a cleared window gave code 8", scoreboard.code_releases[ERR_WINDOW_INVALID]));
+    end
+
+    // Pulse the core reset pin in test mode, which must reset the core without the synchronizer
+    $display("%0.3f ns: core reset in test mode", $realtime);
+    reg_write(ADDR_LIMIT, 32'd1000);
+    test_mode = 1'b1;
+    step(2);
+    #0.3;
+    core_rst_n = 1'b0;
+    engine.model_reset = 1'b1;
+    transport.model_reset = 1'b1;
+    scoreboard.active = 1'b0;
+    step(2);
+    for (int i = 0; i < 12; i++) begin
+      check_ports_idle("core reset in test mode");
+      step();
+    end
+    #0.37;
+    core_rst_n = 1'b1;
+    release_cycle = scoreboard.cycle;
+    scoreboard.core_reset();
+    scoreboard.active = 1'b1;
+    engine.model_reset = 1'b0;
+    transport.model_reset = 1'b0;
+    ready_cycle = -1;
+    for (int i = 0; i < 400 && ready_cycle < 0; i++) begin
+      step();
+      if (desc_ready || cpl_ready != 2'b00) ready_cycle = scoreboard.cycle;
+    end
+    if (ready_cycle - release_cycle < CLEAR_CYCLES || ready_cycle - release_cycle > CLEAR_CYCLES + 24) begin
+      fail($sformatf("test mode: desc_ready rose %0d cycles after the core reset", ready_cycle - release_cycle));
+    end
+    wait_core_ready();
+    check_cleared("after the core reset in test mode");
+    reg_expect(ADDR_LIMIT, 32'hFFFF_FFFF, 32'h00FF_FFFF);
+
+    // A transfer that ends while fabric_rst_n is low in test mode is not carried out
+    $display("%0.3f ns: fabric reset in test mode", $realtime);
+    reg_write(ADDR_LIMIT, 32'd77);
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b0;
+    fabric_step(2);
+    ahb.access(1'b1, ADDR_LIMIT, 32'd99, 3'd2, data, error);
+    fabric_step(2);
+    if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low while fabric_rst_n is low in test mode");
+    @(posedge fabric_clk);
+    #0.05;
+    fabric_rst_n = 1'b1;
+    reg_expect(ADDR_LIMIT, 32'hFFFF_FFFF, 32'd77);
+    reg_write(ADDR_LIMIT, 32'h00FF_FFFF);
+    test_mode = 1'b0;
 
     // Every new chunk releases once
     standard_config();
@@ -727,6 +802,10 @@ module par_tb;
     int flow_list [8] = '{0, 1, 2, 3, 511, 512, 1022, 1023};
     logic [127:0] entry;
     logic [31:0] id;
+    logic [31:0] data;
+    longint base;
+    int idle_wait;
+    int stream_wait;
 
     start_up();
     $display("%0.3f ns: table write and read back", $realtime);
@@ -834,6 +913,57 @@ module par_tb;
     check_window(5, entry);
     for (int i = 0; i < 16; i++) engine.push(chunk(0, 0, 5 * 32'h1_0000 + i * PAGE, PAGE, i));
     wait_quiet(20000);
+
+    // Wait of window reads in banks 1 to 7 on an idle block
+    idle_wait = 0;
+    for (int i = 41; i < 48; i++) begin
+      windows[i] = '0;
+      reg_read(window_address(i, 0), data);
+      idle_wait += ahb.last_wait;
+    end
+
+    // One-segment chunks in window bank 0 offered in every cycle, so only the bubble frees the macros
+    $display("%0.3f ns: table accesses behind a chunk in every cycle", $realtime);
+    transport.auto_complete = 1'b0;
+    base = scoreboard.chunks_accepted;
+    for (int i = 0; i < 3000; i++) begin
+      engine.push(chunk(0, (i / 32) % 2, longint'((i % 2) * 128 + (i / 2) % 16) * PAGE, PAGE, i % 16));
+    end
+    wait_accepted(base + 100);
+    ahb.longest_wait = 0;
+    windows[40] = standard_window(40, 32'h3000);
+    write_window(40, windows[40]);
+    check_window(40, windows[40]);
+    contexts[11] = context_entry(1'b1, 11'd40, 16'd3, 4'd2, 6'd14, PAGE_4K, 8'h5A);
+    write_context(11, contexts[11]);
+    check_context(11, contexts[11]);
+    write_weights(210, 64'h1122_3344_5566_7788);
+    check_weights(210, 64'h1122_3344_5566_7788);
+    $display("%0.3f ns: longest AHB data phase behind the stream %0d fabric cycles", $realtime, ahb.longest_wait);
+    if (ahb.longest_wait > 100) fail($sformatf("AHB access waited %0d fabric cycles behind the stream", ahb.longest_wait));
+
+    // Banks that no chunk touches stay free, so their reads wait no longer than on an idle block
+    stream_wait = 0;
+    for (int i = 41; i < 48; i++) begin
+      reg_read(window_address(i, 0), data);
+      if (data !== windows[i][31:0]) fail($sformatf("window %0d reads %h behind the stream, expected %h", i, data,
+                                                   windows[i][31:0]));
+      stream_wait += ahb.last_wait;
+    end
+    $display("%0.3f ns: window reads in untouched banks waited %0d fabric cycles, %0d on an idle block", $realtime,
+             stream_wait, idle_wait);
+    if (stream_wait > idle_wait + 7) fail("window reads in banks that no chunk touches waited for the bubble");
+    if (engine.owed() == 0) fail("stream ended before the table accesses; the case was not exercised");
+
+    // Return the completions of the stream
+    wait_quiet(20000);
+    for (int f = 0; f < 16; f++) begin
+      if (scoreboard.received[f] > scoreboard.completed[f]) begin
+        transport.complete(f % 2, 10'(f), int'(scoreboard.received[f] - scoreboard.completed[f]));
+      end
+    end
+    transport.auto_complete = 1'b1;
+    wait_quiet(20000);
   endtask
 
   // Held chunks, stale counter values, underflow and completion starvation
@@ -841,6 +971,10 @@ module par_tb;
     longint completion_cycle;
     longint waited;
     longint base;
+    int overshoot_flows [4] = '{24, 536, 28, 540};
+    int burst_sizes [2] = '{6, 12};
+    int flow;
+    bit ready_low;
 
     start_up();
     standard_config();
@@ -918,6 +1052,35 @@ module par_tb;
     reg_write(ADDR_STATUS, 32'h2);
     reg_expect(ADDR_STATUS, 32'h3, 32'h1);
 
+    // Overshoot from port 1 alone, then from both ports in one cycle, in both halves of counter bank 0
+    foreach (overshoot_flows[i]) write_weights(overshoot_flows[i], EQUAL_WEIGHTS);
+    foreach (overshoot_flows[i]) begin
+      flow = overshoot_flows[i];
+      if (i < 2) $display("%0.3f ns: completion underflow on flow %0d from port 1", $realtime, flow);
+      else $display("%0.3f ns: completion underflow on flow %0d from both ports in one cycle", $realtime, flow);
+      engine.push(chunk(0, 1, longint'(4 + 4 * i) * PAGE, 3 * PAGE, flow));
+      wait_received(10'(flow), 3);
+      if (i < 2) begin
+        transport.complete(1, 10'(flow), 2);
+        step(40);
+        transport.complete(1, 10'(flow), 2);
+      end else begin
+        transport.complete(0, 10'(flow), 2);
+        transport.complete(1, 10'(flow), 2);
+      end
+      wait_quiet();
+      if (scoreboard.error_releases[flow] != 1 || scoreboard.drain_releases[flow] != 0) begin
+        fail($sformatf("flow %0d gave %0d error and %0d drain releases after an overshoot", flow,
+                       scoreboard.error_releases[flow], scoreboard.drain_releases[flow]));
+      end
+      reg_expect(ADDR_STATUS, 32'h3, 32'h3);
+      reg_expect(ADDR_UNDERFLOW_FLOW, 32'h3FF, 32'(flow));
+      reg_write(ADDR_STATUS, 32'h2);
+    end
+    if (scoreboard.code_releases[ERR_UNDERFLOW] != 5) begin
+      fail($sformatf("%0d underflow releases, expected 5", scoreboard.code_releases[ERR_UNDERFLOW]));
+    end
+
     // A streaming flow in bank 0 row 0 does not starve flow 4 in row 1
     $display("%0.3f ns: flow 0 streams while flow 4 completes", $realtime);
     transport.manual_flow[0] = 1'b0;
@@ -936,6 +1099,30 @@ module par_tb;
     else if (waited > 40) fail($sformatf("flow 4 released %0d cycles after its completion, limit 40", waited));
     if (engine.owed() == 0) fail("stream ended before flow 4 was served; the case was not exercised");
     wait_quiet();
+
+    // Drain one-segment flows in a burst from both ports, more releases than the release queue holds
+    transport.manual_flow[0] = 1'b1;
+    foreach (burst_sizes[b]) begin
+      $display("%0.3f ns: %0d drains a port in a burst", $realtime, burst_sizes[b]);
+      scoreboard.clear_statistics();
+      for (int i = 0; i < 2 * burst_sizes[b]; i++) engine.push(chunk(0, 0, longint'(32 + i) * PAGE, PAGE, i));
+      wait_quiet();
+      for (int i = 0; i < burst_sizes[b]; i++) begin
+        transport.complete(0, 10'(4 * (i / 2) + i % 2), 1);
+        transport.complete(1, 10'(4 * (i / 2) + 2 + i % 2), 1);
+      end
+      ready_low = 1'b0;
+      for (int i = 0; i < 60; i++) begin
+        step();
+        if (cpl_ready == 2'b00) ready_low = 1'b1;
+      end
+      wait_quiet();
+      for (int f = 0; f < 2 * burst_sizes[b]; f++) begin
+        if (scoreboard.drain_releases[f] != 1) fail($sformatf("flow %0d gave %0d drain releases in the burst", f,
+                                                              scoreboard.drain_releases[f]));
+      end
+      if (!ready_low) fail("cpl0_ready and cpl1_ready stayed high while the release queue filled");
+    end
   endtask
 
   // Path choice by per-flow position, with unequal weights and a single path
@@ -1021,6 +1208,12 @@ module par_tb;
 
   // Ready patterns on the segment ports
   task automatic test_ready();
+    longint t0;
+    longint segments0;
+    longint port3_before;
+    int issuing_lanes;
+    real rate;
+
     start_up();
     standard_config();
     transport.completion_gap_percent = 20;
@@ -1053,6 +1246,46 @@ module par_tb;
       end
       wait_quiet(20000);
     end
+
+    // Fill port 3, leave lane 1 waiting for it with lane 2 behind it, then stream one-segment chunks
+    $display("%0.3f ns: port 3 stopped behind a waiting lane, other paths streaming", $realtime);
+    set_ready(0);
+    transport.ready_mode[3] = 3;
+    write_weights(40, 64'h0000_0000_0100_0000);
+    write_weights(41, 64'h0000_0000_0100_0001);
+    configure_flows(42, 9, SKIP_PATH_3);
+    port3_before = scoreboard.port_segments[3];
+    for (int i = 0; i < 3; i++) engine.push(chunk(0, 0, longint'(i) * PAGE, PAGE, 40));
+    engine.push(chunk(0, 0, 4 * PAGE, 3 * PAGE, 41));
+    for (int i = 0; i < 800; i++) engine.push(chunk(0, i % 2, longint'(i % 200) * PAGE, PAGE, 42 + i % 8));
+    step(100);
+    t0 = scoreboard.cycle;
+    segments0 = scoreboard.segments_received;
+    step(400);
+    rate = real'(scoreboard.segments_received - segments0) / real'(scoreboard.cycle - t0);
+    $display("%0.3f ns: %0.4f segments per cycle on the other ports", $realtime, rate);
+    if (rate < 0.5) fail($sformatf("%0.4f segments per cycle while lane 1 waits for port 3, expected 0.5", rate));
+    if (engine.owed() == 0) fail("stream ended while port 3 was stopped; the case was not exercised");
+    if (scoreboard.received[41] != 2) begin
+      fail($sformatf("flow 41 sent %0d of its segments on path 0 while lane 1 waited for port 3, expected 2",
+                     scoreboard.received[41]));
+    end
+
+    // A group whose lane 1 waits in A still issues its other lanes
+    issuing_lanes = 0;
+    for (int j = 0; j < split_fanout; j++) begin
+      if (j == 0 || path_choice(SKIP_PATH_3, 8'hFF, 8'(j)) != path_choice(SKIP_PATH_3, 8'hFF, 8'd1)) issuing_lanes++;
+    end
+    engine.push(chunk(0, 1, 0, split_fanout * PAGE, 50));
+    for (int i = 0; i < 2000 && engine.owed() != 0; i++) step();
+    step(100);
+    if (scoreboard.received[50] != issuing_lanes) begin
+      fail($sformatf("flow 50 sent %0d segments while its lane 1 waited behind port 3, expected %0d",
+                     scoreboard.received[50], issuing_lanes));
+    end
+    if (scoreboard.port_segments[3] != port3_before) fail("port 3 took a segment while its ready was low");
+    transport.ready_mode[3] = 0;
+    wait_quiet(20000);
   endtask
 
   // Every error code, each with exactly one error release and no segment
@@ -1169,6 +1402,14 @@ module par_tb;
     descriptors.push_back(chunk(0, 1, 9 * 32'h1_0000, 32768, 6));
     codes.push_back(ERR_NONE);
     descriptors.push_back(chunk(0, 1, 8 * 32'h1_0000 + 61440, 2 * PAGE, 7));
+    codes.push_back(ERR_NONE);
+
+    // No error from an invalid or short window beyond the chunk's last one, within eight of its first
+    descriptors.push_back(chunk(0, 0, 13 * 32'h1_0000, 2 * 32'h1_0000, 9));
+    codes.push_back(ERR_NONE);
+    descriptors.push_back(chunk(0, 1, 32'h1_0000 + 512, 3 * PAGE, 10));
+    codes.push_back(ERR_NONE);
+    descriptors.push_back(chunk(0, 1, 2 * 32'h1_0000 + 61440, 2 * PAGE, 11));
     codes.push_back(ERR_NONE);
 
     // Code 10: reserved byte not zero
