@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Timing is
+functional mode at the slow corner (SS, 0.63 V, 100 C) with 5% derates, the
+locked uncertainty, ideal clocks and placement parasitics, since no clock
+tree exists yet. Hold, routing overflow and DRC are not reached at placement
+and stand as dashes. Cells are counted at synthesis, macros included; area
+is the placed design area (standard cells and macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - change
+   * - r01
+     - daefef6
+     - placement
+     - -102.4
+     - -1,595.5
+     - \-
+     - \-
+     - \-
+     - 47,440
+     - 24,767
+     - first full-size run
+   * - r02
+     - daefef6
+     - placement, no channel fences
+     - -26.9
+     - -83
+     - \-
+     - \-
+     - \-
+     - 47,440
+     - \-
+     - fences cost 75 ps
+   * - r03
+     - 7c03372
+     - placement
+     - -69.6
+     - -515.9
+     - \-
+     - \-
+     - \-
+     - 51,083
+     - 25,235
+     - admit decision registered
+   * - r04
+     - 54c2ad7
+     - placement
+     - -130.3
+     - -1,277.3
+     - \-
+     - \-
+     - \-
+     - 51,585
+     - 25,313
+     - entry register, bank enables
+   * - r05
+     - 54c2ad7, edited
+     - placement
+     - -154.3
+     - -2,309.7
+     - \-
+     - \-
+     - \-
+     - 51,477
+     - 25,653
+     - 227 ps slew limit
+   * - r06
+     - 54c2ad7, edited
+     - placement
+     - -319.9
+     - -2,007.2
+     - \-
+     - \-
+     - \-
+     - 51,477
+     - 25,629
+     - setup repair before legalization
+   * - r07
+     - 58815c9
+     - placement
+     - 0.0
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - 51,477
+     - 25,762
+     - setup repair after legalization
+
+Records of the runs that decided something stand beside this page:
+``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
+(r03 to r07, with the choice of ``SPLIT_FANOUT``).
