@@ -312,8 +312,8 @@ the three sources of the release      Taken in one cycle in this order: the rele
 queue                                 completion, the one caused by port 1's completion, the one of a
                                       rejected chunk. Releases leave one a cycle in that order, after all
                                       those of earlier cycles.
-a ``LIMIT`` write and a held chunk    The held chunk compares with the new limit from the cycle after the
-                                      write is served. The write never waits for the chunk.
+a ``LIMIT`` write and a held chunk    The held chunk compares with the new limit from the second cycle
+                                      after the write is served. The write never waits for the chunk.
 a ``STATUS[1]`` clear and an          The underflow wins and the bit stays set. ``UNDERFLOW_FLOW`` takes
 underflow in the same cycle           the new flow.
 AHB access during a core reset or     ERROR on every mapped address. An access that was waiting for the
