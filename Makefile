@@ -92,3 +92,70 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Project checks
+# A scan shift through every chain of the placed netlist, a four-state run in which no control
+# output may be unknown after reset, and the SLVT and scan chain targets. They read what
+# `make place` left and build nothing.
+CHECKS := $(BUILD)/checks
+CHECK_NETLIST := $(RESULTS)/3_place.v
+CHECK_DEF := $(RESULTS)/3_place.def
+CHECK_RTL := $(RTL_FILES)
+CHECK_SEED := 1
+SCAN_PLUSARGS := $(CHECKS)/scan/par_chains.f
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(CELL_MODEL_DIR)/*.v))
+CELL_COPIES := $(CHECKS)/cells
+MACRO_MODELS := $(foreach macro,$(MACROS),sram/$(macro).sv)
+
+include tools/checks.mk
+
+.PHONY: checks check-scan check-xprop check-xprop-netlist check-targets
+checks: check-scan check-xprop check-targets
+
+# Cell models for the netlist
+# The kit models only the regular-Vt cells, so the low and super-low Vt names get renamed copies
+# at run time. The models guard their primitives, so the copies can be read together.
+$(CELL_COPIES)/models.done: $(CELL_MODELS)
+	@test -n "$(CELL_MODELS)" || { echo "checks: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@rm -rf $(CELL_COPIES)
+	@mkdir -p $(CELL_COPIES)
+	@for model in $(CELL_MODELS); do \
+	  for vt in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CELL_COPIES)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	@touch $@
+
+# Scan shift through every chain
+check-scan: $(CELL_COPIES)/models.done
+	@test -f $(CHECK_NETLIST) || { echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@rm -rf $(CHECKS)/scan
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --plusargs $(SCAN_PLUSARGS)
+	$(SCAN_SIM) $(CELL_COPIES)/*.v $(MACRO_MODELS) $(CHECK_NETLIST) tb/checks/par_scan_tb.sv \
+	  > $(CHECKS)/scan/sim.log 2>&1 || { grep -v "^scan: [0-9]* cycles" $(CHECKS)/scan/sim.log | tail -25; exit 1; }
+	@grep -E "^scan: chain" $(CHECKS)/scan/sim.log
+	@tail -1 $(CHECKS)/scan/sim.log | grep -x "SCAN PASS"
+
+# Control outputs after reset, on the RTL and on the placed netlist
+check-xprop:
+	@rm -rf $(CHECKS)/xprop
+	@mkdir -p $(CHECKS)/xprop
+	$(XPROP_SIM) $(CHECK_RTL) sram/*.sv tb/checks/par_xprop_tb.sv > $(CHECKS)/xprop/sim.log 2>&1 \
+	  || { tail -25 $(CHECKS)/xprop/sim.log; exit 1; }
+	@grep -E "^xprop:" $(CHECKS)/xprop/sim.log
+	@tail -1 $(CHECKS)/xprop/sim.log | grep -x "XPROP PASS"
+
+check-xprop-netlist: $(CELL_COPIES)/models.done
+	@test -f $(CHECK_NETLIST) || { echo "check-xprop-netlist: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@rm -rf $(CHECKS)/xprop_netlist
+	@mkdir -p $(CHECKS)/xprop_netlist
+	$(XPROP_NETLIST_SIM) $(CELL_COPIES)/*.v $(MACRO_MODELS) $(CHECK_NETLIST) rtl/par_pkg.sv tb/checks/par_xprop_tb.sv \
+	  > $(CHECKS)/xprop_netlist/sim.log 2>&1 || { tail -25 $(CHECKS)/xprop_netlist/sim.log; exit 1; }
+	@grep -E "^xprop:" $(CHECKS)/xprop_netlist/sim.log
+	@tail -1 $(CHECKS)/xprop_netlist/sim.log | grep -x "XPROP PASS"
+
+# SLVT share, longest chain and utilization
+check-targets:
+	python3 scripts/check_targets.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST)
