@@ -45,7 +45,7 @@ design area (um2)      25,235    25,313    25,653    25,629    25,762
 r07's placed netlist was proved equal to the RTL (equivalent, 26 s). Its
 cells are 9.9% super-low Vt, 16.8% low Vt and the rest regular, out of
 64,836 placed standard cells (taps and macros aside). Its longest scan chain
-holds 789 flops.
+holds 790 flops (chain 1, by the chain trace of the netlist).
 
 Split fan-out
 -------------
