@@ -68,3 +68,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike and BUSY has htrans[1] low, so only htrans[1] is read"
