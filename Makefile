@@ -8,6 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLACE_DENSITY := 0.60
 
 include tools/tools.mk
+include tools/layout.mk
 
 RTL_FILES := rtl/par_pkg.sv $(filter-out rtl/par_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
@@ -23,7 +24,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export NETLIST := $(SYNTH_DIR)/synth.v
 export FLOORPLAN_PLAN := $(BUILD)/floorplan_plan.tcl
 
-.PHONY: all synth floorplan place picture ci-flow check-floorplan equiv clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds signoff picture ci-flow check-floorplan equiv clean FORCE
 all: place picture
 
 # Content hashes
@@ -42,6 +43,18 @@ $(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/
 $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl \
   flow/scan_stitch.tcl tools/tools.mk,$(THREADS) $(PLACE_DENSITY),$(RESULTS)/2_floorplan.odb))
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))
+$(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
+  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_MACRO_BUF) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) \
+  $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/3_place.odb))
+$(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
+  tools/tools.mk,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
+  $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/4_cts.odb))
+$(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl tools/tools.mk,$(THREADS),\
+  $(RESULTS)/5_1_grt.odb))
+$(eval $(call hashed,final,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/clock_report.tcl tools/layout.mk \
+  tools/tools.mk,$(THREADS) $(FILL_CELLS),$(RESULTS)/5_2_route.odb))
+$(eval $(call hashed,gds,$(RESULTS)/final.def scripts/stream_gds.py,$(STREAM_LEFS) $(STREAM_GDS) $(GDS_ALLOW_EMPTY),\
+  $(RESULTS)/6_final.odb))
 
 # Synthesis
 synth: $(NETLIST)
@@ -64,6 +77,77 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(BUILD)/place.hash
 	/usr/bin/time -v -o $(BUILD)/place.time $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@grep -E "^scan: chain|Design area|^wns|^tns" $(BUILD)/place.log
+
+# Clock tree, timing repair and detailed placement
+# The tree is built with low-Vt buffers, whose insertion delay is shorter. The skew bound keeps the
+# port registers near the mean clock arrival, and the hold margin covers the fast corner's spread
+# between the layout's estimate and the extracted wires. The slew and capacitance margins cover
+# the routed wires, which extraction reads slower than the estimates.
+CTS_ROOT_BUF := BUFx12_ASAP7_75t_L
+CTS_BUF_LIST := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_MACRO_BUF := BUFx4_ASAP7_75t_L
+CTS_MAX_SKEW := 30
+SETUP_SLACK_MARGIN := 0
+HOLD_SLACK_MARGIN := 15
+SLEW_MARGIN := 20
+CAP_MARGIN := 20
+PORT_BUF := BUFx2_ASAP7_75t_R
+PORT_BUF_SKIP := scan_en test_mode
+export CTS_ROOT_BUF CTS_BUF_LIST CTS_MACRO_BUF CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export SLEW_MARGIN CAP_MARGIN PORT_BUF PORT_BUF_SKIP
+export REPORTS := $(BUILD)/reports
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.hash
+	/usr/bin/time -v -o $(BUILD)/cts.time $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@sed -n '/^Design area/,$$p' $(BUILD)/cts.log | grep -E "^Design area|^wns|^tns|^clock:.*registers"
+
+# Global route with timing repair
+# Capacity kept back by layer, from the congestion of the first global routes: M6 is the only
+# horizontal layer over the window banks and takes the bank row's crossing wires, so it keeps
+# least back. M2 keeps most for pin access beside the rails.
+GRT_LAYER_ADJUSTMENTS := M2 0.30 M3 0.20 M4 0.15 M5 0.15 M6 0.05 M7 0.10
+export GRT_LAYER_ADJUSTMENTS
+
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(BUILD)/grt.hash
+	@mkdir -p $(REPORTS)
+	/usr/bin/time -v -o $(BUILD)/grt.time $(LAYOUT) flow/global_route.tcl > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
+	@grep -E "GRT-9038|GRT-9011" $(BUILD)/grt.log | tail -2
+	@sed -n '/^Design area/,$$p' $(BUILD)/grt.log | grep -E "^Design area|^wns|^tns|^clock:.*registers"
+
+# Detailed route
+route: $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_route.odb: $(BUILD)/route.hash
+	@mkdir -p $(REPORTS)
+	/usr/bin/time -v -o $(BUILD)/route.time $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@grep -E "DRT-0199" $(BUILD)/route.log | tail -1
+
+# Fill, final database, DEF, netlist and parasitics
+FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export FILL_CELLS
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(BUILD)/final.hash
+	/usr/bin/time -v -o $(BUILD)/final.time $(LAYOUT) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+	@sed -n '/^Design area/,$$p' $(BUILD)/final.log | grep -E "^Design area|^wns|^tns|^clock:.*registers"
+
+# GDS merge
+# The window, table and counter macros have no layout in the kit, so they stay empty cells.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+gds: $(RESULTS)/final.gds
+$(RESULTS)/final.gds: $(BUILD)/gds.hash
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$(RESULTS)/final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep "^stream:" $(BUILD)/gds.log
+
+# Sign-off from the layout up
+signoff: gds
+	signoff run signoff/par.toml; status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # Picture of the placed layout
 picture: doc/par_placed.png

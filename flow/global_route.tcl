@@ -1,0 +1,74 @@
+# Global route of par
+
+source flow/corners.tcl
+read_db $::env(RESULTS)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+source flow/join_regions.tcl
+source flow/port_buffers.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# Keep signals and clocks on M2 to M7
+# M1 holds the cell pins and the rails, and M8 and M9 belong to the chip's power grid.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Reserve routing capacity by layer
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt -verbose
+
+# Repair slew and timing on the global routes
+estimate_parasitics -global_routing
+puts "grt: timing before repair"
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+
+# Repair limits, setup and hold, legalize the new cells and route their nets again
+# A second round takes back what the detours of the first incremental route cost.
+for {set round 1} {$round <= 2} {incr round} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  buffer_bare_ports $::env(PORT_BUF) $::env(PORT_BUF_SKIP)
+  global_route -start_incremental
+  join_regions
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "grt: timing after round $round"
+  report_wns
+  report_tns
+  report_wns -min
+  report_tns -min
+}
+
+# Repair antennas
+# The kit's LEF has no antenna rules, so the check normally finds nothing to repair.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  repair_antennas
+  check_antennas
+}
+
+write_db $::env(RESULTS)/5_1_grt.odb
+write_def $::env(RESULTS)/5_1_grt.def
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_design_area
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+source flow/clock_report.tcl
