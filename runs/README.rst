@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow on the full-size design. Timing is
 functional mode at the slow corner (SS, 0.63 V, 100 C) with 5% derates, the
-locked uncertainty, ideal clocks and placement parasitics, since no clock
-tree exists yet. Hold, routing overflow and DRC are not reached at placement
+locked uncertainty, ideal clocks and placement parasitics, until r07; r08 is
+timed by the sign-off command on the routed layout with extracted
+parasitics. Hold, routing overflow and DRC are not reached at placement
 and stand as dashes. Cells are counted at synthesis, macros included; area
 is the placed design area (standard cells and macros).
 
@@ -99,7 +100,19 @@ is the placed design area (standard cells and macros).
      - 51,477
      - 25,762
      - setup repair after legalization
+   * - r08
+     - c5dff99
+     - GDS, router not clean
+     - +20.7
+     - 0
+     - +12.6 (FF)
+     - 3 tracks
+     - 512
+     - 51,477
+     - 26,684
+     - first route, timed by the sign-off command
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
-(r03 to r07, with the choice of ``SPLIT_FANOUT``).
+(r03 to r07, with the choice of ``SPLIT_FANOUT``) and
+``r08_first_route.rst``.
