@@ -11,6 +11,7 @@ Setup and hold are met in both modes at every corner:
 ::
 
    PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
    setup_slack_func_SS_ns 0.0207   hold_slack_func_FF_ns 0.0126
    setup_slack_shift_SS_ns 3.589   hold_slack_shift_FF_ns 0.0126
    clock_latency_ns 0.295   clock_skew_ns 0.092   port_skew_ns 0.019
@@ -31,8 +32,12 @@ The slew misses sit on the scan enable and scan data nets (SE and SI pins),
 which no repair buffers because they carry no timing in functional mode, and
 on the configuration buses. The 227 ps limit of the constraints applies to
 them in every mode. The fix planned is a buffer tree for ``scan_en`` and a
-repair pass in shift mode before routing. The router violations cluster in
-the crossbar strip and the bank channels; they are not diagnosed yet.
+repair pass in shift mode before routing. Every router violation lies at the
+pin edge of counter register file 0 (x 195 to 206 um, y below 40 um); the
+other three counter macros route clean. A trial route with that macro moved
+16 nm east left no violation, which points at the track phase of its
+mirrored pin edge. The floorplan script does not yet align it, so the fix is
+open.
 
 ==========================  ========  ========  ========
 figure                      r07       r08       limit
@@ -47,7 +52,6 @@ slew pins over, SS          \-        495       0
 r07's figures were taken with ideal clocks and placement parasitics, r08's
 with the tree and parasitics extracted by the sign-off command. Not run:
 the whole sign-off run (routing, DRC, LVS, power and drop, gate-level
-simulation, equivalence of the final netlist). The clock report of the
-clocks check did not finish in this run because a second run was started
-into the same output folder, so skew and latency above come from its
-figures only.
+simulation, equivalence of the final netlist). The clocks check passed on a clean
+repeat of the run; it took 42 minutes, most of it in two single-threaded
+sessions.
