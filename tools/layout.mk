@@ -14,3 +14,9 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # the final timing can still be read while they stand.
 RCX_ARGS = -allow_connection_faults
 export RCX_ARGS
+
+# Design repair
+# Repair leaves the nets of ports under case analysis unbuffered unless told, and scan_en and
+# test_mode fan out to every scan flop.
+REPAIR_DESIGN_ARGS = -case_ports
+export REPAIR_DESIGN_ARGS

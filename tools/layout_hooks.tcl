@@ -9,3 +9,7 @@ if {[info commands all_fanout] eq ""} {
     get_fanin {*}$args
   }
 }
+
+# Price the layout's estimates from the extraction rules
+# With the platform's wire values, routed slews read about a third higher than the estimates.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules -flow
