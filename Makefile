@@ -3,7 +3,7 @@
 TOP := par
 BUILD := build/par
 RESULTS := $(BUILD)/results
-THREADS := 4
+THREADS := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLACE_DENSITY := 0.60
 
@@ -24,7 +24,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export NETLIST := $(SYNTH_DIR)/synth.v
 export FLOORPLAN_PLAN := $(BUILD)/floorplan_plan.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds signoff picture ci-flow check-floorplan equiv clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds signoff picture ci-flow check-floorplan equiv clean FORCE
 all: place picture
 
 # Content hashes
@@ -39,20 +39,23 @@ endef
 
 $(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MACROS)))
 $(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/pdn.tcl tools/tools.mk,$(THREADS),$(NETLIST)))
+  flow/scan_replace.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS),$(NETLIST)))
 $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl \
-  flow/scan_stitch.tcl tools/tools.mk,$(THREADS) $(PLACE_DENSITY),$(RESULTS)/2_floorplan.odb))
+  flow/scan_stitch.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY),$(RESULTS)/2_floorplan.odb))
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))
 $(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
   tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_MACRO_BUF) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) \
   $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/3_place.odb))
 $(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
-  tools/tools.mk,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
+  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
   $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/4_cts.odb))
-$(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl tools/tools.mk,$(THREADS),\
+$(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS),\
   $(RESULTS)/5_1_grt.odb))
-$(eval $(call hashed,final,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/clock_report.tcl tools/layout.mk \
-  tools/tools.mk,$(THREADS) $(FILL_CELLS),$(RESULTS)/5_2_route.odb))
+$(eval $(call hashed,eco,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl tools/tools.mk tools/layout.mk \
+  tools/layout_hooks.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN),\
+  $(RESULTS)/5_2_route.odb))
+$(eval $(call hashed,final,$(RESULTS)/5_3_eco.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/clock_report.tcl tools/layout.mk \
+  tools/layout_hooks.tcl tools/tools.mk,$(THREADS) $(FILL_CELLS),$(RESULTS)/5_3_eco.odb))
 $(eval $(call hashed,gds,$(RESULTS)/final.def scripts/stream_gds.py,$(STREAM_LEFS) $(STREAM_GDS) $(GDS_ALLOW_EMPTY),\
   $(RESULTS)/6_final.odb))
 
@@ -123,6 +126,20 @@ $(RESULTS)/5_2_route.odb: $(BUILD)/route.hash
 	/usr/bin/time -v -o $(BUILD)/route.time $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep -E "DRT-0199" $(BUILD)/route.log | tail -1
 
+# Timing repair on the routed layout
+# Repair aims a little above zero, because the sign-off extraction and the layout's own differ by
+# a few picoseconds on long nets.
+ECO_ROUNDS := 5
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 5
+ECO_SLEW_MARGIN := 10
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+
+eco: $(RESULTS)/5_3_eco.odb
+$(RESULTS)/5_3_eco.odb: $(BUILD)/eco.hash
+	/usr/bin/time -v -o $(BUILD)/eco.time $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@sed -n '/^Design area/,$$p' $(BUILD)/eco.log | grep -E "^Design area|^wns|^tns"
+
 # Fill, final database, DEF, netlist and parasitics
 FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export FILL_CELLS
@@ -146,8 +163,11 @@ $(RESULTS)/final.gds: $(BUILD)/gds.hash
 	@grep "^stream:" $(BUILD)/gds.log
 
 # Sign-off from the layout up
+# The project's checks run on the placed netlist, and the scan and reset checks again on the final one.
 signoff: gds
-	signoff run signoff/par.toml; status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run signoff/par.toml; status=$$?; $(MAKE) checks || status=1; \
+	  $(MAKE) check-scan check-xprop-netlist CHECK_NETLIST=$(RESULTS)/final.v CHECKS=$(BUILD)/checks_final || status=1; \
+	  exit $$status
 
 # Picture of the placed layout
 picture: doc/par_placed.png
@@ -195,7 +215,7 @@ MACRO_MODELS := $(foreach macro,$(MACROS),sram/$(macro).sv)
 include tools/checks.mk
 
 .PHONY: checks check-scan check-xprop check-xprop-netlist check-targets
-checks: check-scan check-xprop check-targets
+checks: check-scan check-xprop check-xprop-netlist check-targets
 
 # Cell models for the netlist
 # The kit models only the regular-Vt cells, so the low and super-low Vt names get renamed copies

@@ -440,6 +440,35 @@ The core height is snapped to 2.16 um and its width to 0.432 um (eight sites).
 The snapped core is 50,165 um2, at 46.0% utilization. The outline is fixed at
 RTL freeze.
 
+RTL freeze and the fixed outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen at commit 54c2ad7. Later changes to it go through the ECO
+flow on the closed layout and leave the outline as it is. The outline is
+derived from that RTL's synthesis by the same formulas:
+
+=====================  ===========================================  ====================
+item                   formula                                      RTL freeze
+=====================  ===========================================  ====================
+cells                  synthesis, ``SPLIT_FANOUT`` = 4              51,477
+standard-cell area     synthesis, before the scan flops             7,735 um2
+core area              (7,735 + 15,871) / 0.46                      51,317 um2
+core                   ``H - 4.32`` and ``A`` over it, snapped      279.504 x 183.600 um
+die                    core and 2.16 um on each side                283.824 x 187.920 um
+utilization            cells and macros over the snapped core       46.0%
+=====================  ===========================================  ====================
+
+The floorplan script holds the die as fixed figures. It still prints the die
+that the current netlist would give, and the floorplan check fails on any die
+other than the fixed one.
+
+The four counter register files are placed so that their pin stubs keep one
+phase on the 0.144 um period of the M3 and M5 tracks: the stub's west edge at
+0.112 um in the period for a mirrored macro and at 0.120 um for an unmirrored
+one. Each macro moves east by less than one period from its planned slot. At
+another phase the router left corner and end-of-line spacing faults between
+the pin patches and the ends of the macro's M4 supply bars (run r08).
+
 Placement
 ^^^^^^^^^
 

@@ -110,7 +110,7 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
 # The margins cover the routed wires, which extraction reads slower than the estimates.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design {*}$::env(REPAIR_DESIGN_ARGS) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 puts "cts: timing before repair"
 report_wns
 report_tns

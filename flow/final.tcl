@@ -1,7 +1,7 @@
 # Fill and final views of par
 
 source flow/corners.tcl
-read_db $::env(RESULTS)/5_2_route.odb
+read_db $::env(RESULTS)/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl

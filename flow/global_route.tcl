@@ -33,7 +33,7 @@ report_tns -min
 # Repair limits, setup and hold, legalize the new cells and route their nets again
 # A second round takes back what the detours of the first incremental route cost.
 for {set round 1} {$round <= 2} {incr round} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   buffer_bare_ports $::env(PORT_BUF) $::env(PORT_BUF_SKIP)

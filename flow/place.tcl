@@ -26,7 +26,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 # Place in detail
 detailed_placement

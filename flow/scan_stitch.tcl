@@ -96,6 +96,12 @@ proc net_of {iterm name} {
   return $net
 }
 
+# Find the test mode net that gates the scan outputs
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "scan: test_mode has no net"
+}
+
 # Split each domain into vertical stripes, one chain each, and stitch them
 set report {}
 dict for {clock range} $chains_of_domain {
@@ -141,7 +147,10 @@ dict for {clock range} $chains_of_domain {
       set previous [net_of [$inst findITerm QN] "scan_chain${chain}_[llength $report]_[$inst getId]"]
     }
 
-    # Drive the scan output, inverted back after an odd number of stages
+    # Drive the scan output through a gate that test_mode opens
+    # In functional mode the last flop of a chain has no reset, so an open output would be unknown
+    # after reset. An odd number of stages is inverted back ahead of the gate. The gate is kept
+    # from repair, which would otherwise swap its inputs or merge it.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$scan_out getNet]
     if {$out_net eq "NULL"} {
@@ -153,13 +162,22 @@ dict for {clock range} $chains_of_domain {
         odb::dbInst_destroy [$term getInst]
       }
     }
-    set cell [expr {[llength $order] % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-    set driver [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver_$chain"]
-    [$driver findITerm A] connect $previous
-    [$driver findITerm Y] connect $out_net
     set last_box [[lindex $order end] getBBox]
-    $driver setLocation [$last_box xMin] [$last_box yMin]
-    $driver setPlacementStatus PLACED
+    if {[llength $order] % 2} {
+      set driver [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "scan_out_driver_$chain"]
+      [$driver findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_out_true_$chain"]
+      [$driver findITerm Y] connect $previous
+      $driver setLocation [$last_box xMin] [$last_box yMin]
+      $driver setPlacementStatus PLACED
+    }
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation [$last_box xMin] [$last_box yMin]
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
 
     puts [format "scan: chain %2d on %s, %d flops, from %s to %s" $chain $clock [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -24,3 +24,8 @@ foreach vt {RVT LVT SLVT} {
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+
+# Source the layout tool's hooks
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

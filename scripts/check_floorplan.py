@@ -12,6 +12,7 @@ CHAINS = 16
 UTILIZATION = 0.46
 PLACED_LIMIT = 0.60
 ASPECT = 1.5
+FROZEN_DIE = (0.0, 0.0, 283.824, 187.920)
 TOP_LAYER = 7
 CLOCK_PORTS = ("core_clk", "fabric_clk")
 RESET_PORTS = ("core_rst_n", "fabric_rst_n")
@@ -124,6 +125,8 @@ def main():
     # Die, aspect and utilization
     if [round(v, 3) for v in die] != [round(v, 3) for v in numbers("floorplan_die")]:
         fail(f"die {die} is not the planned {numbers('floorplan_die')}")
+    if [round(v, 3) for v in die] != list(FROZEN_DIE):
+        fail(f"die {die} is not the outline fixed at RTL freeze {list(FROZEN_DIE)}")
     width, height = die[2] - die[0], die[3] - die[1]
     if abs(width / height - ASPECT) > 0.02:
         fail(f"die aspect {width / height:.3f}, planned {ASPECT}")
@@ -233,7 +236,7 @@ def main():
         for inst, pin in terms:
             net_of[(inst, pin)] = net
     port_net = {name: net for name, (net, layers, position) in pins.items()}
-    input_ports_of_net = {net: name for name, net in port_net.items() if name in CLOCK_PORTS + RESET_PORTS}
+    input_ports_of_net = {net: name for name, net in port_net.items() if name in CLOCK_PORTS + RESET_PORTS + ("test_mode",)}
 
     def driver(net):
         for inst, pin in nets.get(net, []):
@@ -288,6 +291,9 @@ def main():
                     readers.append(inst)
                 elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", components[inst][0]):
                     pending.append(net_of.get((inst, "Y")))
+                elif pin in ("A", "B") and components[inst][0].startswith("AND2x"):
+                    if source(inst, "B" if pin == "A" else "A") == ("port", "test_mode"):
+                        pending.append(net_of.get((inst, "Y")))
         return readers, ports
 
     seen = set()

@@ -34,6 +34,17 @@ WEST_COLUMN = 24.0
 EAST_STRIP = 20.0
 EAST_DENSITY = 50
 
+# Outline fixed at RTL freeze, from that netlist at 46% utilization and 1.5 to 1
+DIE_WIDTH = 283.824
+DIE_HEIGHT = 187.920
+
+# M3 and M5 track period and the phase that the counter register files' pin stubs keep on it.
+# Off this phase, the router left corner and end-of-line spacing faults between the pin patches
+# and the ends of the macro's M4 supply bars.
+TRACK = 0.144
+PIN_DEPTH = 0.024
+PIN_PHASE = {"MY": 0.112, "R0": 0.120}
+
 
 def snap_down(value, grid):
     return math.floor(value / grid + 1e-9) * grid
@@ -85,6 +96,13 @@ def tcl_list(items):
                           for item in items) + "}"
 
 
+def pin_phase(left, width, orientation):
+    """Move a macro east by less than a track so that its pin stubs sit at their phase."""
+    pin = left + width - PIN_DEPTH if orientation == "MY" else left
+    shift = (PIN_PHASE[orientation] - pin) % TRACK
+    return left + shift
+
+
 def fmt(value):
     return f"{value:.3f}"
 
@@ -117,8 +135,13 @@ def main():
                   - 4 * ASPECT * (4 * MARGIN * MARGIN - core_area))) / (2 * ASPECT)
     core_height = round((die_height - 2 * MARGIN) / GRID_Y) * GRID_Y
     core_width = round((core_area / core_height) / GRID_X) * GRID_X
-    die = (0.0, 0.0, core_width + 2 * MARGIN, core_height + 2 * MARGIN)
-    core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
+    print(f"floorplan: this netlist gives die {core_width + 2 * MARGIN:.3f} x {core_height + 2 * MARGIN:.3f} um")
+
+    # Keep the outline of the RTL freeze
+    die = (0.0, 0.0, DIE_WIDTH, DIE_HEIGHT)
+    core = (MARGIN, MARGIN, DIE_WIDTH - MARGIN, DIE_HEIGHT - MARGIN)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
     print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
           f"utilization {100 * (cell_area + macro_area) / (core_width * core_height):.1f}%")
 
@@ -168,10 +191,12 @@ def main():
     counters = []
     left = counter_start
     for pair in range(2):
-        counters.append((fmt(left), fmt(south_y), "MY"))
-        south_channels.append((left + counter_w, left + counter_w + counter_channel, south_y + counter_h))
+        first = pin_phase(left, counter_w, "MY")
+        counters.append((fmt(first), fmt(south_y), "MY"))
         left += counter_w + counter_channel
-        counters.append((fmt(left), fmt(south_y), "R0"))
+        second = pin_phase(left, counter_w, "R0")
+        counters.append((fmt(second), fmt(south_y), "R0"))
+        south_channels.append((first + counter_w, second, south_y + counter_h))
         left += counter_w + pair_gap
 
     # Keep the channel mouths clear

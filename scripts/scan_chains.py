@@ -10,6 +10,8 @@ CLOCK_PORTS = ("core_clk", "fabric_clk")
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"(INV|CKINV)")
 SCAN_FLOP = re.compile(r"SDF[HL]")
+GATE = re.compile(r"AND2x")
+GATE_PORT = "test_mode"
 DECLARATION = re.compile(r"^(module|input|output|inout|wire|endmodule|assign)\b")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
@@ -75,6 +77,17 @@ class Netlist:
                 return None
         return None
 
+    def source_port(self, net):
+        """The port behind a net, through buffers only."""
+        for _ in range(64):
+            if net not in self.driver:
+                return net
+            name, _pin = self.driver[net]
+            if not BUFFER.match(self.master(name)):
+                return None
+            net = self.pin(name, "A")
+        return None
+
     def downstream(self, net):
         """Scan inputs and scan outputs reached from a net, with the inversions on the way."""
         readers, outputs = [], []
@@ -94,6 +107,10 @@ class Netlist:
                     pending.append((self.pin(name, "Y"), inversions))
                 elif pin == "A" and INVERTER.match(master):
                     pending.append((self.pin(name, "Y"), inversions + 1))
+                elif pin in ("A", "B") and GATE.match(master):
+                    other = self.pin(name, "B" if pin == "A" else "A")
+                    if self.source_port(other) == GATE_PORT:
+                        pending.append((self.pin(name, "Y"), inversions))
         return readers, outputs
 
 

@@ -1,0 +1,29 @@
+# Timing repair on the routed layout of par
+
+source flow/corners.tcl
+read_db $::env(RESULTS)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Repair slew, setup and hold on extracted wires, and route the changes
+# The estimates of global route cannot see the detailed router's detours, so the last misses are
+# mended here on the extracted layout, in rounds that each route and extract again.
+routed_repair $::env(ECO_ROUNDS)
+
+write_db $::env(RESULTS)/5_3_eco.odb
+write_def $::env(RESULTS)/5_3_eco.def
+
+# Report timing on the repaired wires, extracted again in full
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(RCX_ARGS)
+write_spef $::env(RESULTS)/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS)/5_3_eco.spef
+}
+report_design_area
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
