@@ -58,6 +58,7 @@ module par_tb;
   logic [1:0]    ahb_htrans;
   logic          ahb_hwrite;
   logic [2:0]    ahb_hsize;
+  logic          ahb_hready;
   logic [31:0]   ahb_hwdata;
   logic [31:0]   ahb_hrdata;
   logic          ahb_hreadyout;
@@ -109,7 +110,7 @@ module par_tb;
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
@@ -146,6 +147,7 @@ module par_tb;
     .hwrite    (ahb_hwrite),
     .hsize     (ahb_hsize),
     .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
     .hrdata    (ahb_hrdata),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp)
@@ -190,6 +192,9 @@ module par_tb;
              $realtime, scoreboard.chunks_accepted, scoreboard.chunks_rejected, scoreboard.segments_received,
              scoreboard.completions_accepted[0] + scoreboard.completions_accepted[1], scoreboard.releases_seen,
              ahb.transfers);
+    $display("%0.3f ns: AHB bus at %0d%% wait: %0d transfers to another slave, %0d wait cycles, %0d held the block's address phase, %0d IDLE transfers to the block",
+             $realtime, ahb.wait_percent, ahb.other_transfers, ahb.other_wait_cycles, ahb.held_cycles,
+             ahb.idle_transfers);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -256,33 +261,58 @@ module par_tb;
     return ADDR_WINDOW_BASE + 16'(16 * index + 4 * word);
   endfunction
 
+  // Post every word of an entry, so that the transfers follow back to back on the bus
+  task automatic write_words(input logic [15:0] address, input logic [127:0] value, input int words);
+    int tickets [4];
+    logic [31:0] rdata;
+    logic error;
+    for (int w = 0; w < words; w++) tickets[w] = ahb.post(1'b1, address + 16'(4 * w), value[32 * w +: 32], 3'd2);
+    for (int w = 0; w < words; w++) begin
+      ahb.collect(tickets[w], rdata, error);
+      if (error) fail($sformatf("AHB write of %h to %h got ERROR", value[32 * w +: 32], address + 16'(4 * w)));
+    end
+  endtask
+
+  task automatic read_words(input logic [15:0] address, output logic [127:0] value, input int words);
+    int tickets [4];
+    logic error;
+    value = '0;
+    for (int w = 0; w < words; w++) tickets[w] = ahb.post(1'b0, address + 16'(4 * w), '0, 3'd2);
+    for (int w = 0; w < words; w++) begin
+      ahb.collect(tickets[w], value[32 * w +: 32], error);
+      if (error) fail($sformatf("AHB read of %h got ERROR", address + 16'(4 * w)));
+    end
+  endtask
+
   task automatic write_context(input int index, input logic [63:0] value);
-    reg_write(context_address(index, 0), value[31:0]);
-    reg_write(context_address(index, 1), value[63:32]);
+    write_words(context_address(index, 0), {64'd0, value}, 2);
     scoreboard.set_context(index, value);
   endtask
 
   task automatic write_weights(input int flow, input logic [63:0] value);
-    reg_write(weight_address(flow, 0), value[31:0]);
-    reg_write(weight_address(flow, 1), value[63:32]);
+    write_words(weight_address(flow, 0), {64'd0, value}, 2);
     scoreboard.set_weights(flow, value);
   endtask
 
   task automatic write_window(input int index, input logic [127:0] value);
-    for (int w = 0; w < 4; w++) reg_write(window_address(index, w), value[32 * w +: 32]);
+    write_words(window_address(index, 0), value, 4);
     scoreboard.set_window(index, value);
   endtask
 
   task automatic read_context(input int index, output logic [63:0] value);
-    for (int w = 0; w < 2; w++) reg_read(context_address(index, w), value[32 * w +: 32]);
+    logic [127:0] words;
+    read_words(context_address(index, 0), words, 2);
+    value = words[63:0];
   endtask
 
   task automatic read_weights(input int flow, output logic [63:0] value);
-    for (int w = 0; w < 2; w++) reg_read(weight_address(flow, w), value[32 * w +: 32]);
+    logic [127:0] words;
+    read_words(weight_address(flow, 0), words, 2);
+    value = words[63:0];
   endtask
 
   task automatic read_window(input int index, output logic [127:0] value);
-    for (int w = 0; w < 4; w++) reg_read(window_address(index, w), value[32 * w +: 32]);
+    read_words(window_address(index, 0), value, 4);
   endtask
 
   task automatic check_context(input int index, input logic [63:0] value);
@@ -557,7 +587,7 @@ module par_tb;
     fork
       ahb.access(1'b0, ADDR_LIMIT, '0, 3'd2, data, error);
       begin
-        @(negedge ahb_hsel);
+        @(ahb.block_accepted);
         #0.3;
         $display("%0.3f ns: core reset asserted with %0d segments in flight", $realtime,
                  scoreboard.pending_segments());
@@ -753,7 +783,7 @@ module par_tb;
       fork
         ahb.access(1'b1, window_address(210 + delay, 3), new_entry[127:96], 3'd2, rdata, error);
         begin
-          @(negedge ahb_hsel);
+          @(ahb.block_accepted);
           fabric_step(delay - 1);
           #0.3;
           $display("%0.3f ns: fabric reset asserted %0d cycles into a window write", $realtime, delay);
@@ -905,13 +935,24 @@ module par_tb;
     $display("%0.3f ns: longest AHB data phase under traffic %0d fabric cycles", $realtime, ahb.longest_wait);
     if (ahb.longest_wait > 100) fail($sformatf("AHB access waited %0d fabric cycles under traffic", ahb.longest_wait));
 
-    // A chunk after a window write uses the new entry
+    // Drain the first stream before window 5 is rewritten, because it also covers window 5 and a chunk
+    // accepted between the macro write and the OKAY may use either entry
+    wait_quiet(20000);
+
+    // A chunk after a window write uses the new entry, behind a stream over the other rank
+    $display("%0.3f ns: window 5 rewritten behind a stream over rank 1", $realtime);
+    base = scoreboard.chunks_accepted;
+    for (int i = 0; i < 600; i++) begin
+      engine.push(chunk(0, 1, longint'(i % 128) * 2 * PAGE, 1 + (i * 613) % (2 * split_fanout * PAGE), i % 16));
+    end
+    wait_accepted(base + 50);
     entry = standard_window(5, 32'h1_0000);
     entry[WIN_KEY_LSB +: 32] = 32'h7777_0005;
     entry[WIN_GEN_LSB +: 8] = 8'hA7;
     write_window(5, entry);
-    check_window(5, entry);
     for (int i = 0; i < 16; i++) engine.push(chunk(0, 0, 5 * 32'h1_0000 + i * PAGE, PAGE, i));
+    if (engine.owed() <= 16) fail("stream over rank 1 ended before window 5 was written; the case was not exercised");
+    check_window(5, entry);
     wait_quiet(20000);
 
     // Wait of window reads in banks 1 to 7 on an idle block
@@ -1123,6 +1164,49 @@ module par_tb;
       end
       if (!ready_low) fail("cpl0_ready and cpl1_ready stayed high while the release queue filled");
     end
+
+    // Zero-count completions change no count and give no release, in every bank and both halves
+    $display("%0.3f ns: zero-count completions on busy and drained flows", $realtime);
+    configure_flows(96, 8, EQUAL_WEIGHTS);
+    configure_flows(608, 8, EQUAL_WEIGHTS);
+    scoreboard.clear_statistics();
+    for (int i = 0; i < 16; i++) begin
+      flow = (i < 8) ? 96 + i : 600 + i;
+      engine.push(chunk(0, 0, longint'(64 + 2 * i) * PAGE, 2 * PAGE, flow));
+    end
+    for (int i = 0; i < 16; i++) wait_received(10'((i < 8) ? 96 + i : 600 + i), 2);
+    for (int i = 0; i < 16; i++) transport.complete(i % 2, 10'((i < 8) ? 96 + i : 600 + i), 0);
+    step(40);
+    for (int i = 0; i < 16; i++) begin
+      if (scoreboard.drain_releases[(i < 8) ? 96 + i : 600 + i] != 0) begin
+        fail($sformatf("zero-count completion released flow %0d with two segments out",
+                       (i < 8) ? 96 + i : 600 + i));
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      flow = (i < 8) ? 96 + i : 600 + i;
+      transport.complete(i % 2, 10'(flow), 0);
+      transport.complete(1 - i % 2, 10'(flow), 2);
+    end
+    wait_quiet();
+    for (int i = 0; i < 16; i++) begin
+      flow = (i < 8) ? 96 + i : 600 + i;
+      transport.complete(0, 10'(flow), 0);
+      transport.complete(1, 10'(flow), 0);
+    end
+    wait_quiet();
+    for (int i = 0; i < 16; i++) begin
+      flow = (i < 8) ? 96 + i : 600 + i;
+      transport.complete(i % 2, 10'(flow), 0);
+    end
+    wait_quiet();
+    for (int i = 0; i < 16; i++) begin
+      flow = (i < 8) ? 96 + i : 600 + i;
+      if (scoreboard.drain_releases[flow] != 1 || scoreboard.error_releases[flow] != 0) begin
+        fail($sformatf("flow %0d gave %0d drain and %0d error releases around zero-count completions", flow,
+                       scoreboard.drain_releases[flow], scoreboard.error_releases[flow]));
+      end
+    end
   endtask
 
   // Path choice by per-flow position, with unequal weights and a single path
@@ -1206,6 +1290,25 @@ module par_tb;
     wait_quiet();
   endtask
 
+  // Find weights under which slots 0 to k-1 avoid path 3 and slot k takes it
+  // One flat loop keeps the simulator from unrolling the search.
+  function automatic logic [63:0] weights_for_lane(input int k);
+    logic [63:0] weights;
+    bit fits;
+    for (int n = 0; n < 3072; n++) begin
+      weights = '0;
+      weights[0 +: 8] = 8'(n % 8);
+      weights[8 +: 8] = 8'((n / 8) % 8);
+      weights[24 +: 8] = 8'(1 + (n / 64) % 3);
+      weights[32 +: 8] = 8'(n / 192);
+      fits = path_choice(weights, 8'hFF, 8'(k)) == 3;
+      for (int j = 0; j < k; j++) if (path_choice(weights, 8'hFF, 8'(j)) == 3) fits = 1'b0;
+      if (fits) return weights;
+    end
+    fail($sformatf("no weights send lane %0d alone to path 3", k));
+    return 64'h0000_0000_0100_0000;
+  endfunction
+
   // Ready patterns on the segment ports
   task automatic test_ready();
     longint t0;
@@ -1286,6 +1389,63 @@ module par_tb;
     if (scoreboard.port_segments[3] != port3_before) fail("port 3 took a segment while its ready was low");
     transport.ready_mode[3] = 0;
     wait_quiet(20000);
+
+    // Each lane in turn waits for port 3, while newer chunks pass it in the lanes below it and a full
+    // group issues every lane above it that does not share the path of its own lane held in A
+    for (int k = 0; k < split_fanout; k++) begin
+      logic [63:0] lane_weights;
+      int flow;
+      int group_flow;
+      int expected_lanes;
+      longint stream_before;
+      longint stream_now;
+      lane_weights = weights_for_lane(k);
+      flow = 70 + k;
+      group_flow = 80 + k;
+      write_weights(flow, lane_weights);
+      write_weights(group_flow, SKIP_PATH_3);
+      $display("%0.3f ns: port 3 stopped behind lane %0d", $realtime, k);
+      transport.ready_mode[3] = 3;
+      for (int i = 0; i < 3; i++) engine.push(chunk(0, 0, longint'(8 + i) * PAGE, PAGE, 40));
+      step(40);
+      engine.push(chunk(0, 1, 0, longint'(k + 1) * PAGE, flow));
+
+      // Chunks of k segments use only the lanes below lane k
+      stream_before = 0;
+      for (int f = 42; f < 50; f++) stream_before += scoreboard.received[f];
+      for (int i = 0; i < 100 && k > 0; i++) begin
+        engine.push(chunk(0, i % 2, longint'(32 + k * i % 160) * PAGE, longint'(k) * PAGE, 42 + i % 8));
+      end
+      for (int i = 0; i < 2000 && engine.owed() != 0; i++) step();
+      step(100);
+      stream_now = 0;
+      for (int f = 42; f < 50; f++) stream_now += scoreboard.received[f];
+      if (stream_now - stream_before != 100 * k) begin
+        fail($sformatf("%0d of %0d segments passed lane %0d waiting for port 3", stream_now - stream_before, 100 * k,
+                       k));
+      end
+      if (scoreboard.received[flow] != k) begin
+        fail($sformatf("flow %0d sent %0d segments while its lane %0d waited for port 3, expected %0d", flow,
+                       scoreboard.received[flow], k, k));
+      end
+
+      // A full group keeps its lane k in A and issues the others
+      expected_lanes = 0;
+      for (int j = 0; j < split_fanout; j++) begin
+        if (j < k || (j > k && path_choice(SKIP_PATH_3, 8'hFF, 8'(j)) != path_choice(SKIP_PATH_3, 8'hFF, 8'(k)))) begin
+          expected_lanes++;
+        end
+      end
+      engine.push(chunk(0, 1, 32 * PAGE, longint'(split_fanout) * PAGE, group_flow));
+      for (int i = 0; i < 2000 && engine.owed() != 0; i++) step();
+      step(100);
+      if (scoreboard.received[group_flow] != expected_lanes) begin
+        fail($sformatf("flow %0d sent %0d segments while its lane %0d waited in A, expected %0d", group_flow,
+                       scoreboard.received[group_flow], k, expected_lanes));
+      end
+      transport.ready_mode[3] = 0;
+      wait_quiet(20000);
+    end
   endtask
 
   // Every error code, each with exactly one error release and no segment
