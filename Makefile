@@ -24,7 +24,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export NETLIST := $(SYNTH_DIR)/synth.v
 export FLOORPLAN_PLAN := $(BUILD)/floorplan_plan.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final gds signoff picture ci-flow check-floorplan equiv clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds signoff picture picture-routed ci-flow check-floorplan equiv clean FORCE
 all: place picture
 
 # Content hashes
@@ -33,31 +33,9 @@ all: place picture
 define hashed
 $(BUILD)/$(1).hash: FORCE | $(4)
 	@mkdir -p $(BUILD)
-	@{ for file in $(2); do sha256sum $$$$file; done; echo '$(3)'; } | sha256sum > $$@.new
+	@{ for file in $(2); do sha256sum < $$$$file; done; echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
-
-$(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MACROS)))
-$(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS),$(NETLIST)))
-$(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl \
-  flow/scan_stitch.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY),$(RESULTS)/2_floorplan.odb))
-$(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))
-$(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
-  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_MACRO_BUF) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) \
-  $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/3_place.odb))
-$(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
-  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
-  $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/4_cts.odb))
-$(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS),\
-  $(RESULTS)/5_1_grt.odb))
-$(eval $(call hashed,eco,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl tools/tools.mk tools/layout.mk \
-  tools/layout_hooks.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN),\
-  $(RESULTS)/5_2_route.odb))
-$(eval $(call hashed,final,$(RESULTS)/5_3_eco.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/clock_report.tcl tools/layout.mk \
-  tools/layout_hooks.tcl tools/tools.mk,$(THREADS) $(FILL_CELLS),$(RESULTS)/5_3_eco.odb))
-$(eval $(call hashed,gds,$(RESULTS)/final.def scripts/stream_gds.py,$(STREAM_LEFS) $(STREAM_GDS) $(GDS_ALLOW_EMPTY),\
-  $(RESULTS)/6_final.odb))
 
 # Synthesis
 synth: $(NETLIST)
@@ -163,16 +141,23 @@ $(RESULTS)/final.gds: $(BUILD)/gds.hash
 	@grep "^stream:" $(BUILD)/gds.log
 
 # Sign-off from the layout up
-# The project's checks run on the placed netlist, and the scan and reset checks again on the final one.
+# The project's checks run on the placed netlist, and again on the final one.
 signoff: gds
 	signoff run signoff/par.toml; status=$$?; $(MAKE) checks || status=1; \
-	  $(MAKE) check-scan check-xprop-netlist CHECK_NETLIST=$(RESULTS)/final.v CHECKS=$(BUILD)/checks_final || status=1; \
+	  $(MAKE) check-scan check-xprop-netlist check-targets CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
+	    CHECKS=$(BUILD)/checks_final || status=1; \
 	  exit $$status
 
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 picture: doc/par_placed.png
 doc/par_placed.png: $(BUILD)/picture.hash
-	PICTURE=$@ $(VIEW) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	PICTURE=$@ PICTURE_DEF=$(RESULTS)/3_place.def $(VIEW) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+picture-routed: doc/par_routed.png
+doc/par_routed.png: $(BUILD)/picture_routed.hash
+	PICTURE=$@ PICTURE_DEF=$(RESULTS)/final.def $(VIEW) flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 
 # Flow checks for CI
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
@@ -263,3 +248,28 @@ check-xprop-netlist: $(CELL_COPIES)/models.done
 # SLVT share, longest chain and utilization
 check-targets:
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST)
+
+# Stage hashes
+# Defined last, so that the settings of every stage are known when they are expanded.
+$(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MACROS)))
+$(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
+  flow/scan_replace.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS),$(NETLIST)))
+$(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/free_test_controls.tcl \
+  flow/scan_stitch.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY),$(RESULTS)/2_floorplan.odb))
+$(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))
+$(eval $(call hashed,picture_routed,$(RESULTS)/final.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/6_final.odb))
+$(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
+  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_MACRO_BUF) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) \
+  $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/3_place.odb))
+$(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
+  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
+  $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/4_cts.odb))
+$(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl flow/free_test_controls.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS),\
+  $(RESULTS)/5_1_grt.odb))
+$(eval $(call hashed,eco,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl flow/free_test_controls.tcl tools/tools.mk tools/layout.mk \
+  tools/layout_hooks.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN),\
+  $(RESULTS)/5_2_route.odb))
+$(eval $(call hashed,final,$(RESULTS)/5_3_eco.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/free_test_controls.tcl flow/clock_report.tcl tools/layout.mk \
+  tools/layout_hooks.tcl tools/tools.mk,$(THREADS) $(FILL_CELLS),$(RESULTS)/5_3_eco.odb))
+$(eval $(call hashed,gds,$(RESULTS)/final.def scripts/stream_gds.py,$(STREAM_LEFS) $(STREAM_GDS) $(GDS_ALLOW_EMPTY),\
+  $(RESULTS)/6_final.odb))

@@ -3,6 +3,7 @@
 source flow/corners.tcl
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC_FILE)
+source flow/free_test_controls.tcl
 source $platform/setRC.tcl
 source flow/join_regions.tcl
 source flow/port_buffers.tcl
@@ -106,6 +107,7 @@ foreach entry $macro_clock_pins {
 # The port budgets follow the mean clock arrival once the tree stands.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source flow/free_test_controls.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

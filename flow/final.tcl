@@ -16,6 +16,7 @@ write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS)/final.v
 write_sdc $::env(RESULTS)/final.sdc
+source flow/free_test_controls.tcl
 
 # Extract parasitics with the platform's rules
 # The kit has one set of rules, so the slow and fast files hold the same extraction.

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source flow/free_test_controls.tcl
 source $platform/setRC.tcl
 source flow/join_regions.tcl
 source flow/port_buffers.tcl

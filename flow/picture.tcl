@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of the layout
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,7 +8,7 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(RESULTS)/3_place.def
+read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins without the supply straps, which would hide them
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

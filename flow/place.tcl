@@ -3,6 +3,7 @@
 source flow/setup.tcl
 read_db $::env(RESULTS)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
+source flow/free_test_controls.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS)/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source flow/free_test_controls.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
