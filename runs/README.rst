@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow on the full-size design. Timing is
 functional mode at the slow corner (SS, 0.63 V, 100 C) with 5% derates, the
-locked uncertainty, ideal clocks and placement parasitics, until r07; r08 is
-timed by the sign-off command on the routed layout with extracted
-parasitics. Hold, routing overflow and DRC are not reached at placement
+locked uncertainty, ideal clocks and placement parasitics, until r07. From
+r08 on, runs are timed by the sign-off command on the routed layout with
+its own extraction, except r09, whose figures are the layout tool's final
+report. Setup and hold slack that touches the SRAM macros rests on their
+typical-only views and is an estimate. Hold, routing overflow and DRC are not reached at placement
 and stand as dashes. Cells are counted at synthesis, macros included; area
 is the placed design area (standard cells and macros).
 
@@ -111,8 +113,65 @@ is the placed design area (standard cells and macros).
      - 51,477
      - 26,684
      - first route, timed by the sign-off command
+   * - r09
+     - 7a612f4, before the repair stage
+     - GDS
+     - -44.7
+     - -232.6
+     - 0 (FF)
+     - 3 tracks
+     - 0
+     - 51,477
+     - 26,506
+     - fixed outline, counter pin phase; timed by the layout tool
+   * - r10
+     - 7a612f4
+     - GDS, whole sign-off run
+     - +19.7
+     - 0
+     - +8.1 (FF)
+     - 3 tracks
+     - 0
+     - 51,477
+     - 26,547
+     - repair on the routed layout; 546 pins over the slew limit
+   * - r11
+     - 646718c
+     - GDS, whole sign-off run
+     - +21.8
+     - 0
+     - +6.3 (FF)
+     - 7 tracks
+     - 0
+     - 51,477
+     - 26,831
+     - test controls free in the layout steps; 5 slew and 4 clock slew pins over
+   * - r12
+     - 646718c with eight rounds of routed repair
+     - GDS, slack and electrical checks
+     - +20.5
+     - 0
+     - +6.3 (FF)
+     - 7 tracks
+     - 0
+     - 51,477
+     - 26,831
+     - more rounds of routed repair; the same 5 slew pins
+   * - r13
+     - 646718c with buffers at far ports
+     - routed repair, stopped
+     - -20.3
+     - -1,090
+     - +5.5
+     - 6 tracks
+     - 0
+     - 51,477
+     - 26,943
+     - buffers at 655 ports; repair did not converge
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
 (r03 to r07, with the choice of ``SPLIT_FANOUT``) and
-``r08_first_route.rst``.
+``r08_first_route.rst``, and ``r09_fixed_outline.rst`` (r09 to r13), with the
+sign-off command's summary of the whole run on r11 in ``r11_signoff.txt``. The
+figures that run recorded are in ``signoff.csv``, which the command writes.
