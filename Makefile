@@ -68,13 +68,14 @@ CTS_ROOT_BUF := BUFx12_ASAP7_75t_L
 CTS_BUF_LIST := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_MACRO_BUF := BUFx4_ASAP7_75t_L
 CTS_MAX_SKEW := 30
+CTS_CLUSTER_DIAMETER := 30
 SETUP_SLACK_MARGIN := 0
 HOLD_SLACK_MARGIN := 15
 SLEW_MARGIN := 20
 CAP_MARGIN := 20
 PORT_BUF := BUFx2_ASAP7_75t_R
 PORT_BUF_SKIP := scan_en test_mode
-export CTS_ROOT_BUF CTS_BUF_LIST CTS_MACRO_BUF CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export CTS_ROOT_BUF CTS_BUF_LIST CTS_MACRO_BUF CTS_MAX_SKEW CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 export SLEW_MARGIN CAP_MARGIN PORT_BUF PORT_BUF_SKIP
 export REPORTS := $(BUILD)/reports
 
@@ -259,7 +260,7 @@ $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))
 $(eval $(call hashed,picture_routed,$(RESULTS)/final.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/6_final.odb))
 $(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
-  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_MACRO_BUF) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) \
+  tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_MACRO_BUF) $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(SETUP_SLACK_MARGIN) \
   $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP),$(RESULTS)/3_place.odb))
 $(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/clock_report.tcl \
   tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \

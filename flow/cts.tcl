@@ -39,7 +39,10 @@ puts "cts: [llength $macro_clock_pins] macro clock pins detached"
 
 # Build the trees
 # The skew bound keeps the port registers near the mean arrival, which the port budgets count from.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
+# The cluster bound keeps a leaf from gathering stray registers far apart, whose clock slew then
+# broke the limit (r11).
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_ARGS)
 join_regions
 detailed_placement
 

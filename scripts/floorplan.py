@@ -252,7 +252,9 @@ def main():
     ahb = (["ahb_hsel", "ahb_htrans[1]", "ahb_htrans[0]", "ahb_hwrite", "ahb_hsize[2]", "ahb_hsize[1]",
             "ahb_hsize[0]", "ahb_hready", "ahb_hreadyout", "ahb_hresp"]
            + bus("ahb_haddr", 16) + bus("ahb_hwdata", 32) + bus("ahb_hrdata", 32))
-    add("top", 0.01, (west_edge - 1) / die_w, ahb)
+    # The AHB pins run on over the first window bank, whose pins face away from them, because 90 pins
+    # above the west column alone crowd its corner so that the router sends input wires round it.
+    add("top", 0.01, (west_edge + window_w) / die_w, ahb)
     # Clocks and resets drop into the gap between the second and third pair of banks.
     clock_x = west_edge + 2 * pair_width + 1.5 * pair_gap
     clock_span = 3.0
