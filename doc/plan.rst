@@ -553,6 +553,12 @@ north    AHB-Lite (90), clocks and resets (4)                          94
 south    scan and test (34)                                            34
 =======  ============================================================  =====
 
+The AHB pins take the north edge from its west end over the west column
+and window bank 0, about 40 um. Bank 0 is mirrored, so its own pins face
+the channel to the east, away from them. With the 22 um above the west
+column alone, the router sent an AHB input wire 50 um round the crowded
+corner, and its first buffer ended 55 um from the pin (run r11).
+
 The east edge carries 1,108 pins on about 182 um, one every 0.165 um. They go
 on the horizontal layers M4 and M6. Shared between the two layers, they take
 about every seventh M4 track and every fifth M6 track.

@@ -168,10 +168,44 @@ is the placed design area (standard cells and macros).
      - 51,477
      - 26,943
      - buffers at 655 ports; repair did not converge
+   * - r14
+     - 646718c with leaf clusters bounded
+     - GDS, layout tool's report
+     - 0
+     - 0
+     - 0
+     - 8 tracks
+     - 0
+     - 51,477
+     - 26,862
+     - clock leaves mended; 61 slew pins on AHB inputs
+   * - r15
+     - 1d5b2a3
+     - GDS, whole sign-off run
+     - -1.2
+     - -2.3
+     - +8.9 (FF)
+     - 2 tracks
+     - 0
+     - 51,477
+     - 26,755
+     - AHB pins spread, leaf clusters bounded; 1 slew pin over
+   * - r16
+     - 1d5b2a3 with a 15 ps repair margin
+     - routed repair, stopped
+     - +14.2
+     - 0
+     - +8.3
+     - 2 tracks
+     - 0
+     - 51,477
+     - \-
+     - 57 pins at the repair's slew limit; taken back
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
 (r03 to r07, with the choice of ``SPLIT_FANOUT``) and
-``r08_first_route.rst``, and ``r09_fixed_outline.rst`` (r09 to r13), with the
-sign-off command's summary of the whole run on r11 in ``r11_signoff.txt``. The
-figures that run recorded are in ``signoff.csv``, which the command writes.
+``r08_first_route.rst``, and ``r09_fixed_outline.rst`` (r09 to r16), with the
+sign-off command's summaries of the whole runs on r11 and r15 in
+``r11_signoff.txt`` and ``r15_signoff.txt``. The figures that the r15 run
+recorded are in ``signoff.csv``, which the command writes.

@@ -1,4 +1,4 @@
-r09 to r12: fixed outline, clean route and the routed repair
+r09 to r16: fixed outline, clean route and the routed repair
 =============================================================
 
 These runs take the RTL frozen at 54c2ad7 to a routed layout on the outline
@@ -135,20 +135,82 @@ taken back. A narrower fix that touches only the AHB inputs, or that spreads
 the 90 AHB pins over more of the north edge than the 22 um above the west
 column, is still to be tried.
 
+r14: leaf clusters bounded to 30 um
+-----------------------------------
+
+On r11's settings, the clock tree builder was held to leaf clusters of at
+most 30 um (``-sink_clustering_max_diameter``). A probe that reads the
+routed layout with the typical-corner Liberty and the layout tool's
+extraction, and that read r11's worst register clock pin at 199 ps against
+the sign-off command's 209 ps with the same four pins over, found the worst
+clock pin of r14 at 141 ps, on a clock gate. The layout tool's final report
+then listed 61 pins over the slew limit, up to 530 ps, again on AHB input
+wires at the north-west corner. The slew misses of the AHB inputs move
+from run to run with the placement, so they needed their own fix.
+
+r15: AHB pins spread over bank 0, leaf clusters bounded
+-------------------------------------------------------
+
+The 90 AHB pins now run from the west end of the north edge over the west
+column and window bank 0, about 40 um in place of 22 um, and the leaf
+clusters stay bounded to 30 um (commit 1d5b2a3). Global route met setup to
+-25 ps (r11: -156 ps) with 2 tracks of overflow, and the router left no
+violation. The routed repair ended at setup +12.3 ps and hold +10.0 ps in
+its own view, with 23 pins at or over its limit. The layout tool's final
+report listed 5 pins over the slew limit, the worst 12 ps over
+(``ahb_hreadyout``), and the clock probe found no register clock pin over
+60 ps (worst 30 ps).
+
+The whole sign-off run on r15 (``signoff run signoff/par.toml --record``)
+gave:
+
+::
+
+   OPEN  electrical   11 of 13 items passed
+   fail slew/func/SS: 1 pins over; worst ahb_hreadyout 0.229 ns (at most 0.227)
+   FAIL  slack        35 of 36 items passed
+   fail setup/func/SS: -0.001225 ns (at least 0), desc_data[3] to u_front.u_skid.entry_data[1][3]$_DFFE_PP_/D;
+        2 of 27711 endpoints miss, by 0.002329 ns in all
+   FAIL  clocks       16 of 18 items passed
+   fail pending/slew/func/TT: nothing fails under the pending row par:clocks:slew/func/TT: remove the row
+   PASS  drc, routing, lvs, ir, power, equiv, rtl, gatesim, crossings, coverage, mutants, goals
+   figures: setup_slack_ns=-0.001225 hold_slack_ns=0.008889 power_mw=128.96
+
+The clock slew miss of r11 is gone (worst register clock pin 28.8 ps at
+TT), and the clocks check failed only on the pending rows of r11, which are
+removed. One slew pin is left, the AHB output ``ahb_hreadyout`` at 229 ps,
+2 ps over. Setup misses by 1.2 ps on two paths from ``desc_data[3]`` into
+the descriptor skid buffer. The input arrives at 65% of the period from the
+mean clock arrival, and the path holds five hold buffers (about 210 ps)
+that the input's early arrival asks for; the routed repair read the path
+13 ps better than the sign-off command. Hold is met by 8.9 ps, static drop
+is 1.75%, the skew at the port registers is 18.1 ps for ``core_clk`` and
+18.9 ps for ``fabric_clk``, and the clock skew over all registers is 110 ps
+at SS. The summary is in ``r15_signoff.txt``.
+
+r16: a larger setup margin in the routed repair (taken back)
+------------------------------------------------------------
+
+On r15's routed database, the routed repair aimed at 15 ps of setup in
+place of 5. After eight rounds its own view read setup +14.2 ps but 57 pins
+at or over its slew limit, against 23 in r15, so the run was stopped
+before fill and the margin set back to 5 ps. The sign-off command did not
+run on it.
+
 Runs compared
 -------------
 
-==========================  ========  ========  ========  ========  ========
-figure                      r08       r09       r10       r11       limit
-==========================  ========  ========  ========  ========  ========
-router violations           512       0         0         0         0
-setup, SS (ps)              +20.7     -44.7     +19.7     +21.8     0
-hold, FF (ps)               +12.6     \-        +8.1      +6.3      0
-slew pins over, SS          495       \-        546       5         0
-clock pins over, TT         0         \-        0         4         0
-area (um2)                  26,684    26,506    26,547    26,831
-==========================  ========  ========  ========  ========  ========
+==========================  ========  ========  ========  ========  ========  ========
+figure                      r08       r09       r10       r11       r15       limit
+==========================  ========  ========  ========  ========  ========  ========
+router violations           512       0         0         0         0         0
+setup, SS (ps)              +20.7     -44.7     +19.7     +21.8     -1.2      0
+hold, FF (ps)               +12.6     \-        +8.1      +6.3      +8.9      0
+slew pins over, SS          495       \-        546       5         1         0
+clock pins over, TT         0         \-        0         4         0         0
+area (um2)                  26,684    26,506    26,547    26,831    26,755
+==========================  ========  ========  ========  ========  ========  ========
 
-r08, r10 and r11 are timed by the sign-off command, r09 by the layout tool's
+r08, r10, r11 and r15 are timed by the sign-off command, r09 by the layout tool's
 final report. Slack that touches the SRAM macros rests on their
 typical-only views and is an estimate.
