@@ -18,3 +18,22 @@ par,setup_slack_ns,0.017941
 par,synth_cells,51460
 par,timed_endpoints,57638
 par,wire_length_um,993277
+par_eco,bench_chunk_rate,1
+par_eco,bench_flow_update_rate,1
+par_eco,bench_latency_cycles,10
+par_eco,bench_segment_rate,4
+par_eco,bench_split_fanout,4
+par_eco,cell_area_um2,10523.9
+par_eco,core_area_um2,51316.9
+par_eco,die_area_um2,53336.2
+par_eco,excepted_endpoints,2202
+par_eco,exceptions,18
+par_eco,hold_slack_ns,0.009662
+par_eco,max_delays_ns,32.943
+par_eco,period_ns,0.943
+par_eco,power_mw,129.388
+par_eco,segment_rate_per_lane,1
+par_eco,setup_slack_ns,0.010377
+par_eco,synth_cells,51414
+par_eco,timed_endpoints,57639
+par_eco,wire_length_um,1.0042e+06
