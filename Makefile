@@ -24,7 +24,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export NETLIST := $(SYNTH_DIR)/synth.v
 export FLOORPLAN_PLAN := $(BUILD)/floorplan_plan.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final gds views check-views compare-timing signoff picture picture-routed ci-flow check-floorplan equiv clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds views views-one check-views compare-timing signoff picture picture-routed ci-flow check-floorplan equiv clean FORCE
 all: place picture
 
 # Content hashes
@@ -143,8 +143,9 @@ $(RESULTS)/final.gds: $(BUILD)/gds.hash
 	@grep "^stream:" $(BUILD)/gds.log
 
 # Hand-off views
-# The views are built from a results folder as it stands, so that another layout gets its own with
-# VIEWS_SOURCE=DIR VIEWS=OUT. Build that layout first (make gds).
+# `make views` builds and checks the views of the closed layout and then those of the changed one,
+# each in its own build folder. Each set is built from a results folder as it stands, so build the
+# layouts first (make gds eco-layout); `make views-one VIEWS_SOURCE=DIR VIEWS=OUT` builds one set.
 VIEWS_SOURCE := $(RESULTS)
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
@@ -158,7 +159,11 @@ VIEWS_SCRIPTS := flow/views_abstract.tcl flow/views_corner.tcl flow/views_timing
 VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 
-views: $(VIEWS_FILES)
+views:
+	$(MAKE) --no-print-directory views-one check-views
+	$(MAKE) --no-print-directory views-one check-views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
+
+views-one: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)
 
 # Rebuild the views when the content of the layout, the scripts or the settings changes
@@ -214,10 +219,21 @@ check-views:
 	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS)/$(TOP)_$(corner).lib) --netlist $(VIEWS)/$(TOP).v \
 	  --supply-layer M7 --top-metal 7 $(addprefix --removed-cell ,$(FILL_CELLS))
 
-# Sign-off from the layout up
-# The project's checks run on the placed netlist, and again on the final one.
-signoff: gds
-	signoff run signoff/par.toml; status=$$?; $(MAKE) checks || status=1; \
+# Sign-off of both layouts from a clean checkout
+# Builds the closed layout to GDS, then the changed one on it (eco-layout, whose own checks run on
+# the changed netlist), and the views of both. The sign-off command then judges both
+# configurations, each into its own folder under build/signoff, and the project's checks run on the
+# closed layout's placed netlist and again on its final one. Every step runs, and the target fails
+# if any of them failed.
+SIGNOFF_JOBS := 10
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory views
+	status=0; \
+	  signoff run signoff/par.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/par_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) checks || status=1; \
 	  $(MAKE) check-scan check-xprop-netlist check-targets CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
 	    CHECKS=$(BUILD)/checks_final || status=1; \
 	  exit $$status
@@ -253,6 +269,7 @@ $(ECO_COPY)/patched: $(ECO_BUILD)/eco_rtl.hash
 # against. Only the fan-in cones of the registers, macro pins and ports whose next state differs
 # between the two netlists are patched into the layout, and the rest stays where it is.
 ECO_RESULTS := $(ECO_BUILD)/results
+ECO_VIEWS := $(ECO_BUILD)/views
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/synth.v
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL_FILES))
