@@ -4,8 +4,12 @@ Integration notes
 ``par`` is placed in the NIC as a hard macro, one instance for each 400G
 transmit pipe. This page describes the block as the chip sees it: its outline
 and pins, its supplies, its clocks and resets, its test ports and the views
-that you get with it. The figures come from the closed layout, run r20 (commit
-27b94fd), unless a row says otherwise.
+that you get with it. Two layouts are handed off: the closed layout, run r20
+(commit 27b94fd), and the changed layout e01, which adds the window generation
+check as an ECO on r20 with the same outline, pins and macros. Both are signed
+off (SIGNOFF PASS of ``signoff/par.toml`` on r20 and of
+``signoff/par_eco.toml`` on e01). The figures come from r20 unless a row says
+otherwise; where e01 differs, both are given.
 
 Outline and pins
 ----------------
@@ -30,6 +34,13 @@ uses M1 to M7 everywhere inside its outline, and the LEF abstract blocks those
 layers over the whole die, so the chip's signal wires must not cross the block
 below M8.
 
+Keep-outs: the block's cells and rails stay inside its core, 2.16 um from
+every edge, so the chip's own cells may stand up to the outline. Leave the
+chip's routing room in front of the east edge, where the 1,108 segment and
+completion pins stand on M4, and in front of the west edge
+(163 pins on M4). The block draws nothing above M7, and M8 and M9 over it
+belong to the chip's power grid.
+
 Supplies
 --------
 
@@ -41,7 +52,7 @@ macros' M4 supply bars.
 
 The block's own static drop, measured from its M7 pins at the workload's
 power (129.4 mW at TT), is 1.66% on ``VDD`` and 1.74% on ``VSS``, against the
-block's budget of 3%. Add it to the chip grid's own drop. Both figures rest
+block's budget of 3%; e01 gives 129.4 mW and 1.74% as well. Add it to the chip grid's own drop. Both figures rest
 on the SRAM macros' power as their views and the plan state it, so they are
 estimates.
 
@@ -62,9 +73,13 @@ clock          SS          TT          FF
 ``fabric_clk`` 132 ps      95 ps       75 ps
 =============  ==========  ==========  ==========
 
-These are the mean arrivals that sign-off counted from in r20. The registers
-at the ports stand within 26.5 ps of the mean at SS. The macros hang on the
-register tree and are clocked up to 55 ps after the mean at SS.
+These are the mean arrivals that sign-off counted from in r20. The ECO did not
+touch the trees, and e01's sign-off counted from the same arrivals (337.0,
+242.8 and 189.8 ps for ``core_clk``; 132.4, 95.5 and 74.6 ps for
+``fabric_clk``). The registers at the ports stand within 26.5 ps of the mean
+at SS (26.6 ps in e01). The macros hang on the register tree and are clocked
+up to 55 ps after the mean at SS. Setup slack is +17.9 ps in r20 and +10.4 ps
+in e01 (SS), and hold slack +13.4 and +9.7 ps (FF).
 
 Resets
 ------
@@ -82,14 +97,16 @@ AHB slave alone, and ``ahb_hreadyout`` is high while it is asserted.
 Window generation
 -----------------
 
-In the closed block, descriptor bits [127:120] are reserved: the engine must
-send zero, and any other value rejects the chunk with code 10. After the late
-change, these bits carry the window generation that the engine fills in, the
-block compares it with the generation of every window that the chunk touches,
-and a mismatch rejects the chunk with code 12 (*Interface*, section Window
-generation check). The change lands as an ECO on the closed layout with the
-same pins and outline. The changed layout (run e01) is not signed off yet,
-and its views are not built.
+In the closed block (r20), descriptor bits [127:120] are reserved: the engine
+must send zero, and any other value rejects the chunk with code 10. In the
+changed block (e01), these bits carry the window generation that the engine
+fills in. The block compares it with the generation of every window that the
+chunk touches, and a mismatch rejects the chunk with code 12 and issues none
+of its segments (*Interface*, section Window generation check). The engine
+must therefore send the generation that it last wrote into each window entry;
+a zero is a generation like any other. Code 10 is retired in e01. The pins,
+outline, supplies, clocks and resets of the two layouts are the same, so the
+chip can take either view set without other change.
 
 Test
 ----
@@ -105,8 +122,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the closed layout into
-``build/par/views/`` (``make gds`` first). The views and the corners that
-they serve are:
+``build/par/views/`` and those of the changed layout into
+``build/par_eco/views/`` (``make gds eco-layout`` first). Each set holds the
+same files, and the views and the corners that they serve are:
 
 ==================  ==============================================================
 view                use
@@ -130,4 +148,5 @@ Each timing model was written in a session that loaded its corner alone, and
 without drivers on the input ports, so give the ports the chip's drivers. The
 models carry the macros' typical-only timing under a 10% derate, so every
 arc that passes an SRAM is an estimate. ``make check-views`` compares the
-pins of the LEF, each model and the netlist, and fails on any difference.
+pins of the LEF, each model and the netlist, and fails on any difference;
+both sets pass it with 1,399 signal pins and the two supply pins.
