@@ -8,8 +8,10 @@ r08 on, runs are timed by the sign-off command on the routed layout with
 its own extraction, except r09, whose figures are the layout tool's final
 report. Setup and hold slack that touches the SRAM macros rests on their
 typical-only views and is an estimate. Hold, routing overflow and DRC are not reached at placement
-and stand as dashes. Cells are counted at synthesis, macros included; area
-is the placed design area (standard cells and macros).
+and stand as dashes. Overflow is that of the first global route. Runs that
+stopped at global route give the layout tool's slack at the end of that stage.
+Cells are counted at synthesis, macros included; area is the placed design
+area (standard cells and macros), or the final one for runs that reached GDS.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +258,39 @@ is the placed design area (standard cells and macros).
      - 51,477
      - 26,674
      - not taken; overflow 9 against 10
+   * - r22
+     - 27b94fd with chains joined and the macro extension
+     - global route
+     - -1.3 (layout tool)
+     - -2.9
+     - 0
+     - 22 tracks
+     - \-
+     - 51,477
+     - 26,442
+     - not taken; 161 tracks at the stage's end
+   * - r23
+     - 27b94fd with macro pin drivers joined
+     - global route
+     - -0.2 (layout tool)
+     - -0.2
+     - 0
+     - 33 tracks
+     - \-
+     - 51,477
+     - 26,516
+     - not taken; 25 tracks at the stage's end
+   * - r24
+     - 27b94fd with the macro extension
+     - GDS, layout tool's report
+     - 0
+     - 0
+     - 0
+     - 4 tracks
+     - 0
+     - 51,477
+     - 26,613
+     - not taken; 3 tracks at the stage's end (r20: 4)
    * - e01
      - ECO on r20's closed layout, b770c20
      - GDS, sign-off from frozen to slack
@@ -276,5 +311,7 @@ Records of the runs that decided something stand beside this page:
 the whole runs on r11, r15 and r20 in ``r11_signoff.txt``,
 ``r15_signoff.txt`` and ``r20_signoff.txt``. The figures that the r20 run
 recorded are in ``signoff.csv``, which the command writes.
-``e01_generation_check.rst`` records the ECO of the window generation check
-on the closed layout.
+``r22_overflow.rst`` records the cause of r20's global routing overflow and
+the attempts r22 to r24. ``e01_generation_check.rst`` records the ECO of the
+window generation check on the closed layout, and ``e01_signoff.txt`` the
+whole sign-off runs on it.
