@@ -24,7 +24,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export NETLIST := $(SYNTH_DIR)/synth.v
 export FLOORPLAN_PLAN := $(BUILD)/floorplan_plan.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final gds views views-one check-views compare-timing signoff picture picture-routed ci-flow check-floorplan equiv clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds views views-one check-views compare-timing signoff picture picture-routed ci-flow check-floorplan equiv equiv-final eco-equiv clean FORCE
 all: place picture
 
 # Content hashes
@@ -236,6 +236,7 @@ signoff:
 	  $(MAKE) checks || status=1; \
 	  $(MAKE) check-scan check-xprop-netlist check-targets CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
 	    CHECKS=$(BUILD)/checks_final || status=1; \
+	  $(MAKE) equiv-final || status=1; \
 	  exit $$status
 
 # Window generation check on copies of the frozen RTL, model and testbench
@@ -393,6 +394,7 @@ eco-checks: $(ECO_RESULTS)/final.gds
 	  CHECK_DEF=$(ECO_RESULTS)/final.def CHECKS=$(ECO_BUILD)/checks CHECK_RTL='$(ECO_RTL_FILES)' CHECK_PACKAGE=$(ECO_COPY)/rtl/par_pkg.sv
 
 eco-layout: eco-diff eco-checks
+	$(MAKE) --no-print-directory eco-equiv
 
 # Pictures of the placed and the routed layout
 picture: doc/par_placed.png
@@ -422,6 +424,17 @@ check-floorplan:
 # Equivalence of the placed netlist with the RTL
 equiv: $(RESULTS)/3_place.odb
 	$(MAKE) equiv-run
+
+# Equivalence of the final netlists with their RTL
+# The closed layout's final netlist against the frozen RTL, and the changed layout's against the
+# patched copy. Sign-off proves each final netlist against its synthesis netlist, and the synthesis
+# netlist against the RTL only in part, so these close the chain from RTL to the final netlist.
+equiv-final: $(RESULTS)/final.v
+	$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(RESULTS)/final.v EQUIV_DIR=$(abspath $(BUILD))/equiv_final
+
+eco-equiv: $(ECO_RESULTS)/final.v
+	$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(ECO_RESULTS)/final.v EQUIV_DIR=$(abspath $(ECO_BUILD))/equiv_final \
+	  RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # Layout tool's endpoint slack against a whole sign-off run's
 # The worst 50 setup, register setup and hold endpoints of each mode at SS and FF are read in the
