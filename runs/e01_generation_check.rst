@@ -110,10 +110,29 @@ made once with ``--record`` and the file committed. The summary is in
          error run: runs/signoff.csv has no row for par_eco: run once with --record, and commit it
    SIGNOFF FAIL par_eco (not signed off): 29 passed; failed: record
 
+The run was then made again with ``--record`` on the same layout and gave
+SIGNOFF PASS, with the same figures (setup +10.4 ps, hold +9.7 ps, 13 cells
+moved); it wrote the ``par_eco`` rows of ``signoff.csv``::
+
+   PASS  frozen       3 of 3 items passed, 622 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS par_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Global routing
+--------------
+
+The incremental global route of the patched nets left 28 tracks of overflow
+on 28 gcell edges, and the routed repair's reroute 144 tracks on 143 edges;
+detailed routing ended with no violation after each, and the sign-off
+router check found none. No attempt was made at this overflow. It stays in
+``signoff/pending`` with r20's.
+
 Not checked
 -----------
 
 The reuse of layout nets rests on random simulation, and only the
-equivalence check of sign-off proves the patch. The views of the changed
-layout were not built, and ``make signoff`` does not yet build the changed
-layout.
+equivalence check of sign-off proves the patch; its run noted that 275 of
+39,803 compare points rest on 20,000 random cycles rather than a full proof.
+The views of the changed layout are built by ``make views`` and pass
+``make check-views``.
