@@ -314,4 +314,5 @@ recorded are in ``signoff.csv``, which the command writes.
 ``r22_overflow.rst`` records the cause of r20's global routing overflow and
 the attempts r22 to r24. ``e01_generation_check.rst`` records the ECO of the
 window generation check on the closed layout, and ``e01_signoff.txt`` the
-whole sign-off runs on it.
+whole sign-off runs on it. ``release_1_0.txt`` holds the release runs on both
+layouts.
