@@ -135,4 +135,21 @@ The reuse of layout nets rests on random simulation, and only the
 equivalence check of sign-off proves the patch; its run noted that 275 of
 39,803 compare points rest on 20,000 random cycles rather than a full proof.
 The views of the changed layout are built by ``make views`` and pass
-``make check-views``.
+``make check-views``::
+
+   views: par_ss.lib against par.lef: same 1399 signal pins and 2 supply pins
+   views: par_tt.lib against par.lef: same 1399 signal pins and 2 supply pins
+   views: par_ff.lib against par.lef: same 1399 signal pins and 2 supply pins
+   views: par.v against par.lef: same 1399 signal pins
+   VIEWS PASS
+
+Release run
+-----------
+
+``signoff run signoff/par_eco.toml --release`` on e01 gave SIGNOFF PASS with
+30 checks passed, the record compared with ``signoff.csv`` among them
+(``release_1_0.txt``)::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS par_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
