@@ -128,12 +128,21 @@ detailed routing ended with no violation after each, and the sign-off
 router check found none. No attempt was made at this overflow. It stays in
 ``signoff/pending`` with r20's.
 
-Not checked
+Equivalence
 -----------
 
-The reuse of layout nets rests on random simulation, and only the
-equivalence check of sign-off proves the patch; its run noted that 275 of
-39,803 compare points rest on 20,000 random cycles rather than a full proof.
+The reuse of layout nets rests on random simulation, so only an
+equivalence proof shows the patch right. Sign-off's equivalence check proves
+e01's final netlist equal to the patched RTL's synthesis netlist at every
+register, output and macro input; its check of that synthesis netlist against
+the RTL leaves 275 of 39,803 compare points on 20,000 random cycles, as it
+does for the closed design. ``make eco-equiv`` proves e01's final netlist
+equal to the patched RTL in full (EQUIVALENT, about two minutes on four
+threads), and fails with the frozen RTL in its place (INCONCLUSIVE, exit 2).
+
+Views
+-----
+
 The views of the changed layout are built by ``make views`` and pass
 ``make check-views``::
 
