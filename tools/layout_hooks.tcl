@@ -23,3 +23,9 @@ proc routed_repair {rounds setup_margin hold_margin} {
     -design_args [list -case_ports -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 }
+
+# Extract the routed layout in full and hand the parasitics to timing at once
+# The layout tool otherwise gives timing the extraction only through a written and read SPEF.
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(RCX_ARGS) -for_timing
+}
