@@ -258,26 +258,53 @@ check-views:
 	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS)/$(TOP)_$(corner).lib) --netlist $(VIEWS)/$(TOP).v \
 	  --supply-layer M7 --top-metal 7 $(addprefix --removed-cell ,$(FILL_CELLS))
 
-# Sign-off of both layouts of release 1.0 from a clean checkout
-# Builds the closed layout to GDS, then the changed one on it (eco-layout, whose own checks run on
-# the changed netlist), and the views of both. The power-recovered layout is not part of a release
-# yet and has its own targets (lp-gds, lp-checks-final, views). The sign-off command then judges both
-# configurations, each into its own folder under build/signoff, and the project's checks run on the
-# closed layout's placed netlist and again on its final one. Every step runs, and the target fails
-# if any of them failed.
+# Sign-off of each layout from a clean checkout
+# signoff-par builds the closed layout to GDS with its views, runs its whole sign-off run and the
+# project's checks on its placed and final netlists with the full equivalence. signoff-eco builds
+# the changed layout on it (eco-layout, whose own checks run on the changed netlist) with its views
+# and runs its whole sign-off run. signoff-lp builds both, because the power-recovered layout takes
+# the changed layout's pins and is compared with its LEF, then the power-recovered layout with its
+# views, the pin comparison, its whole sign-off run and its own checks with the full equivalence.
+# Each sign-off run writes into its own folder under build/signoff. Every step runs, and a target
+# fails if any of its steps failed. `make signoff` covers the layouts of the current release, 1.1:
+# the power-recovered layout. `make signoff-1.0` covers those of release 1.0.
 SIGNOFF_JOBS := 10
-signoff:
+.PHONY: signoff-par signoff-eco signoff-lp signoff-1.0
+signoff: signoff-lp
+
+signoff-1.0:
+	status=0; \
+	  $(MAKE) --no-print-directory signoff-par || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  exit $$status
+
+signoff-par:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory views-one check-views
-	$(MAKE) --no-print-directory views-one check-views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
 	status=0; \
 	  signoff run signoff/par.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  signoff run signoff/par_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) checks || status=1; \
 	  $(MAKE) check-scan check-xprop-netlist check-targets CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
 	    CHECKS=$(BUILD)/checks_final || status=1; \
 	  $(MAKE) equiv-final || status=1; \
+	  exit $$status
+
+signoff-eco:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory views-one check-views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
+	signoff run signoff/par_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-lp:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory views-one check-views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
+	$(MAKE) --no-print-directory lp-gds
+	$(MAKE) --no-print-directory lp-views-one lp-check-views
+	status=0; \
+	  $(MAKE) --no-print-directory check-lp-pins || status=1; \
+	  signoff run signoff/par_lp.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory lp-checks-final || status=1; \
 	  exit $$status
 
 # Window generation check on copies of the frozen RTL, model and testbench
