@@ -412,6 +412,17 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - 26,014
      - par_lp: 124.02 mW, goal missed by 0.02 mW
+   * - r35
+     - eeef9d3, threshold recovery after the routed repair
+     - GDS, whole sign-off
+     - +4.4
+     - 0
+     - +8.9 (FF)
+     - 4 tracks
+     - 0
+     - 51,336
+     - 26,014
+     - par_lp: 123.91 mW, 12,845 cells one flavour up, SLVT 6.4%
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -426,6 +437,7 @@ the attempts r22 to r24. ``e01_generation_check.rst`` records the ECO of the
 window generation check on the closed layout, and ``e01_signoff.txt`` the
 whole sign-off runs on it. ``release_1_0.txt`` holds the release runs on both
 layouts. ``r25_power_recovery.rst`` records the power-recovered layout
-``par_lp`` (r25 to r34), and ``r34_signoff.txt`` the whole sign-off runs on
-r31 and r34.The r34 run ended in SIGNOFF FAIL, and ``signoff.csv`` holds no figures
-of ``par_lp``.
+``par_lp`` (r25 to r35), ``r34_signoff.txt`` the whole sign-off runs on r31
+and r34, and ``r35_signoff.txt`` those on r35 with its release run and DRC
+draws. The figures of ``par_lp`` in ``signoff.csv`` are those of the recorded
+r35 run.

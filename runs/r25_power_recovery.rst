@@ -1,4 +1,4 @@
-Runs r25 to r33: the power-recovered layout par_lp
+Runs r25 to r35: the power-recovered layout par_lp
 ==================================================
 
 ``par_lp`` lays out the changed design (frozen RTL with the window generation
@@ -83,66 +83,105 @@ r33 (GDS)
     extraction had read at +5.5 ps.
 
 r34 (GDS)
-    r33 with the routed repair aiming at 15 ps instead of 5. This is the
-    layout of ``par_lp``.
+    r33 with the routed repair aiming at 15 ps instead of 5. A whole recorded
+    sign-off run failed only the power goal, at 124.02 mW.
 
-The layout r34
+r35 (GDS)
+    r34 with a threshold recovery after the routed repair (commit eeef9d3):
+    12,845 data cells with setup slack to spare went one flavour up (7,871
+    LVT to RVT, 4,974 SLVT to LVT) without moving a wire. The stages before
+    the repair are r34's, and the final DEF differs from r34's only in cell
+    flavours (the swapped cells and the fill cells beside them); every net's
+    wiring is the same. This is the layout of ``par_lp``.
+
+The layout r35
 --------------
 
-A whole recorded run of ``signoff/par_lp.toml`` on r34 ended in SIGNOFF FAIL
-with 28 checks passed and one failed, the goals check on ``power_mw``
-(124.02 mW against at most 124.0). The frozen start, pins, pin order and
-outline passed. The same run on r31 had failed the frozen check alone. The
-summaries of both runs are in ``r34_signoff.txt``. The project's own checks
-passed on r34's final netlist: scan shift through all 16 chains, both
-four-state runs, SLVT 13.4% of the standard cells, longest chain 790, and the
-full equivalence with the patched RTL (EQUIVALENT). The views built and
-passed ``make check-views``, and ``make check-lp-pins`` found the LEF's size
-and all 1,401 pins with their 1,451 shapes equal to e01's.
+The threshold recovery was tried first on r34's repaired database. The
+layout tool's own power recovery (``repair_timing -recover_power``) resized
+12,891 cells there, left -2.0 ps of setup and took its whole result back, so
+it changes nothing. Swapping every data cell to RVT regardless of timing would
+save 0.30 mW by the layout tool's TT power with the sign-off run's activity;
+the recovery with a 15 ps margin and guards of 40, 20 and 10 ps above it was
+read at 0.10 mW on that database and gave 0.11 mW at sign-off.
 
-=========================================  ================  ================
-figure (whole sign-off runs)               e01               r34
-=========================================  ================  ================
-power at TT                                129.39 mW         124.02 mW
-clock network                              13.68 mW          8.62 mW
-registers                                  9.50 mW           9.50 mW
-other logic, hold and repair cells         2.07 mW           1.76 mW
-leakage (within the above)                 2.38 mW           2.34 mW
-setup, worst of all modes and corners      +10.4 ps          +10.6 ps
-hold, worst                                +9.7 ps           +8.9 ps
-core_clk mean arrival SS, TT, FF           337, 243, 190 ps  302, 220, 173 ps
-core_clk skew, all registers, SS           76 ps             80 ps
-port registers from the mean, SS           26.6 ps           42.6 ps
-clock slew (sign-off figure)               27.1 ps           34.0 ps
-static IR drop                             1.74%             1.74%
-router violations, DRC                     0, 0              0, 0
-=========================================  ================  ================
+A first whole recorded run of ``signoff/par_lp.toml`` on r35 measured
+123.91 mW and ended in SIGNOFF FAIL on the goals check alone, because the
+pending row of the power goal was still listed while nothing failed under it.
+With the row removed, a second whole recorded run gave SIGNOFF PASS with 29
+checks passed, the goals check (123.91 mW) and the frozen check among them,
+and wrote ``par_lp``'s figures to ``signoff.csv``.
+The summaries are in ``r35_signoff.txt``. The project's own checks passed on
+r35's final netlist: scan shift through all 16 chains, both four-state runs,
+SLVT 6.4% of the standard cells, longest chain 790, and the full equivalence
+with the patched RTL (EQUIVALENT). The views built and passed ``make
+check-views``, and ``make check-lp-pins`` found the LEF's size and all 1,401
+pins with their 1,451 shapes equal to e01's. A second build of the layout
+from its floorplan stage in another build folder gave the same final DEF and
+netlist, byte for byte.
 
-=========================================  ================  ================
-figure (project's own reports)             e01               r34
-=========================================  ================  ================
-clock buffers, both clocks                 2,067             813
-buffers below clock gates                  1,587             362
-clock gates ICGx1 and ICGx2                1,285 and 0       68 and 1,124
-clock gates ICGx3, x4 and x5               0                 70, 22 and 1
-core_clk trunk levels to the gates         4 to 7            3 to 6
-hold cells (``hold*``)                     5,365             4,932
-SLVT share of standard cells               17.1%             13.4%
-spare cells                                0                 594 in 54 clusters
-overflow, first global route               28 (ECO route)    4 tracks
-overflow, global route stage's end         144 (reroute)     1,492 tracks
-overflow, route stage's global route       \-                3 tracks
-=========================================  ================  ================
+=========================================  ================  ================  ================
+figure (whole sign-off runs)               e01               r34               r35
+=========================================  ================  ================  ================
+power at TT                                129.39 mW         124.02 mW         123.91 mW
+clock network                              13.68 mW          8.62 mW           8.62 mW
+registers                                  9.50 mW           9.50 mW           9.50 mW
+other logic, hold and repair cells         2.07 mW           1.76 mW           1.65 mW
+leakage (within the above)                 2.38 mW           2.34 mW           2.27 mW
+setup, worst of all modes and corners      +10.4 ps          +10.6 ps          +4.4 ps
+hold, worst                                +9.7 ps           +8.9 ps           +8.9 ps
+core_clk mean arrival SS, TT, FF           337, 243, 190 ps  302, 220, 173 ps  302, 220, 173 ps
+core_clk skew, all registers, SS           76 ps             80 ps             80 ps
+port registers from the mean, SS           26.6 ps           42.6 ps           42.6 ps
+clock slew (sign-off figure)               27.1 ps           34.0 ps           34.0 ps
+static IR drop                             1.74%             1.74%             1.74%
+router violations, DRC                     0, 0              0, 0              0, 0
+=========================================  ================  ================  ================
 
-The insertion delay fell by 35 ps at SS, so the hold repair needed 433 fewer
-cells. The port registers moved to 42.6 ps from the mean, within the 47 ps
-that sign-off allows, because the gated registers now arrive one buffer
-earlier than the ungated ones. The overflow at the global route stage's end is
-that of the incremental routes of the repair rounds; the fresh global route of
-the route stage brings it back to 3 tracks.
+=========================================  ================  ================  ================
+figure (project's own reports)             e01               r34               r35
+=========================================  ================  ================  ================
+clock buffers, both clocks                 2,067             813               813
+buffers below clock gates                  1,587             362               362
+clock gates ICGx1 and ICGx2                1,285 and 0       68 and 1,124      68 and 1,124
+clock gates ICGx3, x4 and x5               0                 70, 22 and 1      70, 22 and 1
+core_clk trunk levels to the gates         4 to 7            3 to 6            3 to 6
+hold cells (``hold*``)                     5,365             4,932             4,932
+SLVT share of standard cells               17.1%             13.4%             6.4%
+standard cells SLVT, LVT, RVT              \-                9,507, 9,461,     4,533, 6,564,
+                                                             51,746            59,617
+leakage of standard cells, TT              0.19 mW           0.15 mW           0.08 mW
+spare cells                                0                 594 in 54         594 in 54
+                                                             clusters          clusters
+overflow, first global route               28 (ECO route)    4 tracks          4 tracks
+overflow, global route stage's end         144 (reroute)     1,492 tracks      1,492 tracks
+overflow, route stage's global route       \-                3 tracks          3 tracks
+=========================================  ================  ================  ================
 
-Not done: the DRC draws with other seeds and the release run of ``par_lp``,
-because the power goal was not met and 1.1 is not released. The closed and
-changed layouts were not rebuilt after the flow changes of this work; their
-settings are unchanged and every new step is off for them, so their stage
-hashes change and the next ``make gds`` reruns them.
+The insertion delay fell by 35 ps at SS against e01, so the hold repair
+needed 433 fewer cells. The port registers stand 42.6 ps from the mean,
+within the 47 ps that sign-off allows, because the gated registers arrive one
+buffer earlier than the ungated ones. The overflow at the global route stage's
+end is that of the incremental routes of the repair rounds; the fresh global
+route of the route stage brings it back to 3 tracks. The recovery cost setup
+slack at sign-off: the worst path, a port queue's tail register back to
+itself through twelve repair buffers, most of them swapped, reads +4.4 ps
+there. The recovery picks cells by their slack before each round and takes a
+swap back only while the worst slack is under the worst before the round
+(+8.0 ps in the layout's own extraction), so a swapped path can end between
+that and the margin; the sign-off extraction reads such paths a few
+picoseconds lower.
+
+The DRC deck passed on two more draws of 111 windows each (``--only drc``
+with ``--seed 2`` and ``--seed 3``, 41 and 42 minutes at ``-j 3``) with no
+violation outside the classes that stock blocks break. The release run,
+``signoff run signoff/par_lp.toml --release``, gave SIGNOFF PASS with 30
+checks passed, the record among them, on the same files (checksums in
+``r35_signoff.txt``); r35 is the layout of release 1.1.
+
+A clean clone of commit e526b0b rebuilt the three layouts with ``make gds &&
+make eco-layout && make lp-gds`` in 31 minutes on eight threads, beside a
+sign-off run. r20's and e01's final DEF came out with the checksums that
+release 1.0 recorded (``release_1_0.txt``), their final netlists equal to the
+working build's, and ``par_lp``'s final DEF and netlist byte for byte as
+r35's.
