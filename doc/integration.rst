@@ -159,13 +159,15 @@ Power-recovered layout
 
 ``par_lp`` is the changed design laid out afresh for power, with e01's
 outline, pins and pin order, so that it drops into e01's place from the same
-abstract. Its function, ports, port budgets and supplies are those of e01.
+abstract. It is the layout of release 1.1, and its views in
+``build/par_lp/views/`` are the hand-off from that release on. Its function,
+ports, port budgets and supplies are those of e01.
 What changes for the chip:
 
 =================================  ===============  ===============
-figure (whole sign-off runs)       e01              ``par_lp``, r34
+figure (whole sign-off runs)       e01              ``par_lp``, r35
 =================================  ===============  ===============
-power, workload at TT              129.4 mW         124.02 mW
+power, workload at TT              129.4 mW         123.91 mW
 core_clk mean arrival, SS          337 ps           302 ps
 core_clk mean arrival, TT          243 ps           220 ps
 core_clk mean arrival, FF          190 ps           173 ps

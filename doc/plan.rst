@@ -1075,10 +1075,28 @@ Leakage and sizing
 ^^^^^^^^^^^^^^^^^^
 
 The standard cells of e01 leak 0.19 mW, so a change of threshold flavour can
-save 0.1 mW at most. The fresh layout's repair needed fewer fast cells: SLVT
-holds 13.4% of the standard cells in ``par_lp`` (r34) against 17.1% in e01, and the
-standard cells leak 0.15 mW. No cell is swapped to a slower flavour after
-routing. ``make checks`` holds the SLVT share to at most 35%.
+save 0.1 mW of leakage at most. The fresh layout's repair needed fewer fast
+cells: SLVT held 13.4% of the standard cells in r34 against 17.1% in e01.
+
+From r35 on, the routed repair is followed by a threshold recovery
+(``flow/vt_recovery.tcl``, on for ``par_lp`` alone). On a full extraction it
+swaps every data cell whose setup slack at SS exceeds the 15 ps margin by a
+guard one flavour up, SLVT to LVT and LVT to RVT, in three rounds at guards of
+40, 20 and 10 ps, and times the layout again after each round. A swap is taken
+back where its cell's paths fall under the margin or one of its nets rises over
+204 ps of slew (the constraints' 227 ps less the 10% slew margin), and a round
+is taken back whole if hold at FF falls under its margin or a capacitance limit
+is newly broken. The three flavours of a cell share their outline, pins and
+blockages in the kit's LEF, so no wire moves, and registers, clock gates, cells
+that drive a clock and the ``dont_touch`` spares stay as they are. On r35 the
+rounds swapped 8,924, 3,382 and 539 cells, 12,845 in all (7,871 LVT to RVT and
+4,974 SLVT to LVT), and the layout's own report kept setup at +8.0 ps and hold
+at +9.3 ps. SLVT now holds 6.4% of the standard cells, the standard cells leak
+0.08 mW instead of 0.15, and the repair and logic cells draw 0.11 mW less, a
+third of it in their internal power. No cell was sized down: the layout
+tool's power recovery took back its whole result on r34's database, where it
+resized 12,891 cells and left -2.0 ps of setup. ``make checks`` holds the
+SLVT share to at most 35%.
 
 Global routing
 ^^^^^^^^^^^^^^
@@ -1165,7 +1183,7 @@ Power budget and result
 
 The budget was set from e01's split and the TT Liberty before the layout was
 built. The measured column comes from the whole sign-off run of ``par_lp``
-(run r34) split by ``make power-split``:
+(run r35) split by ``make power-split``:
 
 ===  ===========================  ======  =============  ========  ==========
 fix  part                         e01 mW  expected       measured  ``par_lp``
@@ -1175,12 +1193,12 @@ fix  part                         e01 mW  expected       measured  ``par_lp``
 1    clock gates                    1.71  -0.3 to -0.5   -1.22        2.93
 3    core_clk trunk                 4.58  0.2 to 0.5     -0.12        4.69
 \-   macro buffers, fabric_clk      0.47  0               0.01        0.46
-4    hold and repair cells          1.36  0 to 0.04       0.32        1.03
+4    hold and repair cells          1.36  0 to 0.04       0.40        0.96
 \-   registers                      9.50  0               0.00        9.50
-\-   other logic                    0.71  0              -0.02        0.73
+5    other logic                    0.71  0               0.02        0.69
 \-   macros                       104.14  0               0.00      104.14
-all  block                        129.39  4.9 to 6.2      5.37      124.02
-5    leakage of standard cells      0.19  0 to 0.1        0.05        0.15
+all  block                        129.39  4.9 to 6.2      5.48      123.91
+5    leakage of standard cells      0.19  0 to 0.1        0.11        0.08
 ===  ===========================  ======  =============  ========  ==========
 
 The last row is counted within the rows above it and shows the flavour mix
@@ -1193,11 +1211,11 @@ expected because ICGx2 drives the leaf net that the BUFx12 drove before, so
 the leaf's switching power moved to the gate. The repair cells fell because
 the fresh placement needed fewer of them (4,932 hold cells against 5,365).
 
-The result misses the goal of 124.0 mW by 0.02 mW. r31, the same layout
-before its pins were restored and its routed repair aimed at 15 ps, drew
-123.97 mW, and the wider repair margin cost 0.06 mW of repair cells. r28,
-with the gates moved before the tree, drew 124.46 mW. The goal stays open
-in the pending list with these figures. What is left to take is small: the
-54 spare flip-flops draw 0.07 mW on ``core_clk``, merging the gates of one
-enable (fix 2) was estimated at 0.4 mW, and a routed repair that reads the
-final extraction would need no margin.
+r34, the same layout without the threshold recovery, drew 124.02 mW and
+missed the goal by 0.02 mW; r31, before its pins were restored and its routed
+repair aimed at 15 ps, drew 123.97 mW; r28, with the gates moved before the
+tree, drew 124.46 mW. The threshold recovery (fix 5) took 0.11 mW from the
+repair and logic cells, and r35 draws 123.91 mW, within the goal of 124.0 mW.
+What is left to take is small: the 54 spare flip-flops draw 0.07 mW on
+``core_clk``, and merging the gates of one enable (fix 2) was estimated at
+0.4 mW.
