@@ -29,3 +29,20 @@ proc routed_repair {rounds setup_margin hold_margin} {
 proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(RCX_ARGS) -for_timing
 }
+
+# Route the nets of cells edited on the routed layout
+# edits_open starts the layout tool's incremental session before the edits, edits_route places the
+# changed cells, routes their nets globally and in detail and extracts them for timing, and
+# edits_close ends the session.
+proc edits_open {} {
+  follow_edits
+}
+
+proc edits_route {} {
+  return [follow_edits -detailed -route_args [list -bottom_routing_layer M2 -top_routing_layer M7] \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(RCX_ARGS)]]
+}
+
+proc edits_close {} {
+  global_route -end_incremental
+}
