@@ -146,6 +146,16 @@ ECO_VT_GUARDS := 40 20 10
 ECO_VT_MAX_SLEW := 204
 export ECO_VT_MARGIN ECO_VT_GUARDS ECO_VT_MAX_SLEW
 
+# Drive-strength recovery after the routed repair and ahead of the threshold recovery
+# (flow/size_recovery.tcl), off unless ECO_SIZE_MARGIN is set: the setup slack in ps that a sized
+# cell keeps, and one round for each guard in ps above it. The nets of the sized cells are routed
+# again. Unset, the stage's inputs and settings are those of the layouts without it.
+ECO_SIZE_MARGIN :=
+ECO_SIZE_GUARDS := 60 30
+ECO_SIZE := $(if $(ECO_SIZE_MARGIN),flow/size_recovery.tcl)
+ECO_SIZE_SETTINGS := $(if $(ECO_SIZE_MARGIN),size $(ECO_SIZE_MARGIN) $(ECO_SIZE_GUARDS))
+export ECO_SIZE_MARGIN ECO_SIZE_GUARDS
+
 eco: $(RESULTS)/5_3_eco.odb
 $(RESULTS)/5_3_eco.odb: $(BUILD)/eco.hash
 	/usr/bin/time -v -o $(BUILD)/eco.time $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
@@ -470,12 +480,13 @@ eco-layout: eco-diff eco-checks
 # Every target of the flow runs on it as lp-TARGET (make lp-place, lp-gds, lp-views-one and so on),
 # in its own build folder, with the settings below on top of the closed layout's. Its routed repair
 # aims 15 ps above zero, because on a completion input path the repair's quick extraction read 10 ps
-# more slack than the final extraction (r33). After it, cells with more than 15 ps of setup slack go
-# back to a higher threshold voltage where timing allows (r35).
+# more slack than the final extraction (r33). After it, cells with setup slack to spare go one drive
+# strength down where timing allows, their nets routed again (r36), and then back to a higher
+# threshold voltage (r35); each keeps 15 ps of setup slack.
 LP_BUILD := build/par_lp
 LP_SETTINGS := BUILD=$(LP_BUILD) LAYOUT_NAME=par_lp RTL_FILES='$(ECO_RTL_FILES)' CHECK_PACKAGE=$(ECO_COPY)/rtl/par_pkg.sv \
   SPARE_PITCH=32 GATE_MAX_SINKS=16 GRT_MACRO_EXTENSION=2 PIN_REFERENCE=$(ECO_RESULTS)/final.def ECO_SETUP_MARGIN=15 \
-  ECO_VT_MARGIN=15
+  ECO_SIZE_MARGIN=15 ECO_VT_MARGIN=15
 
 lp-%: $(ECO_COPY)/patched
 	$(MAKE) --no-print-directory $* $(LP_SETTINGS)
@@ -664,8 +675,8 @@ $(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/
 $(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl flow/reference_pins.tcl $(PIN_REFERENCE) \
   flow/free_test_controls.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PIN_REFERENCE) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),\
   $(RESULTS)/5_1_grt.odb))
-$(eval $(call hashed,eco,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl flow/vt_recovery.tcl flow/free_test_controls.tcl flow/port_reference.tcl tools/tools.mk tools/layout.mk \
-  tools/layout_hooks.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_VT_MARGIN) $(ECO_VT_GUARDS) $(ECO_VT_MAX_SLEW),\
+$(eval $(call hashed,eco,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl flow/vt_recovery.tcl $(ECO_SIZE) flow/free_test_controls.tcl flow/port_reference.tcl tools/tools.mk tools/layout.mk \
+  tools/layout_hooks.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_VT_MARGIN) $(ECO_VT_GUARDS) $(ECO_VT_MAX_SLEW)$(ECO_SIZE_SETTINGS),\
   $(RESULTS)/5_2_route.odb))
 $(eval $(call hashed,final,$(RESULTS)/5_3_eco.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/free_test_controls.tcl flow/port_reference.tcl flow/clock_report.tcl tools/layout.mk \
   tools/layout_hooks.tcl tools/tools.mk,$(THREADS) $(FILL_CELLS),$(RESULTS)/5_3_eco.odb))
@@ -682,9 +693,9 @@ $(eval $(call hashed,eco_patch,$(ECO_START) $(ECO_PATCH) $(FUNC_SDC) flow/corner
   tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(ECO_PREFIX) $(ECO_KEPT_MASTERS),$(ECO_PATCH),$(ECO_BUILD)))
 $(eval $(call hashed,eco_route,$(ECO_RESULTS)/5_2_patch.odb $(FUNC_SDC) flow/corners.tcl flow/eco_route.tcl flow/free_test_controls.tcl \
   tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS),$(ECO_RESULTS)/5_2_patch.odb,$(ECO_BUILD)))
-$(eval $(call hashed,eco_repair,$(ECO_RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl flow/vt_recovery.tcl flow/free_test_controls.tcl \
+$(eval $(call hashed,eco_repair,$(ECO_RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl flow/vt_recovery.tcl $(ECO_SIZE) flow/free_test_controls.tcl \
   flow/port_reference.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) \
-  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_VT_MARGIN) $(ECO_VT_GUARDS) $(ECO_VT_MAX_SLEW),$(ECO_RESULTS)/5_2_route.odb,$(ECO_BUILD)))
+  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_VT_MARGIN) $(ECO_VT_GUARDS) $(ECO_VT_MAX_SLEW)$(ECO_SIZE_SETTINGS),$(ECO_RESULTS)/5_2_route.odb,$(ECO_BUILD)))
 $(eval $(call hashed,eco_final,$(ECO_RESULTS)/5_3_eco.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/free_test_controls.tcl \
   flow/port_reference.tcl flow/clock_report.tcl tools/layout.mk tools/layout_hooks.tcl tools/tools.mk,$(THREADS) $(FILL_CELLS),\
   $(ECO_RESULTS)/5_3_eco.odb,$(ECO_BUILD)))

@@ -18,6 +18,17 @@ source flow/port_reference.tcl
 set spread [read_port_budgets slow]
 routed_repair $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) [expr {$::env(ECO_HOLD_MARGIN) + $spread}]
 
+# Size cells with slack to spare one drive strength down
+# Off unless ECO_SIZE_MARGIN is set. The nets of the sized cells are routed again, and the sizes are
+# judged on a full extraction as the threshold swaps are.
+if {[info exists ::env(ECO_SIZE_MARGIN)] && $::env(ECO_SIZE_MARGIN) ne ""} {
+  extract_for_timing
+  read_port_budgets slow
+  source flow/vt_recovery.tcl
+  source flow/size_recovery.tcl
+  size_recover $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_GUARDS) $::env(ECO_HOLD_MARGIN) $::env(ECO_VT_MAX_SLEW)
+}
+
 # Take cells with slack to spare back to a higher threshold voltage
 # Off unless ECO_VT_MARGIN is set. The swaps keep each cell's outline and pins, so no wire changes.
 # They are judged on a full extraction, at the slow corner's port budgets for setup and at the fast
