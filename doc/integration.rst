@@ -165,9 +165,9 @@ ports, port budgets and supplies are those of e01.
 What changes for the chip:
 
 =================================  ===============  ===============
-figure (whole sign-off runs)       e01              ``par_lp``, r35
+figure (whole sign-off runs)       e01              ``par_lp``, r36
 =================================  ===============  ===============
-power, workload at TT              129.4 mW         123.91 mW
+power, workload at TT              129.4 mW         123.88 mW
 core_clk mean arrival, SS          337 ps           302 ps
 core_clk mean arrival, TT          243 ps           220 ps
 core_clk mean arrival, FF          190 ps           173 ps

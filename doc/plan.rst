@@ -1093,10 +1093,28 @@ rounds swapped 8,924, 3,382 and 539 cells, 12,845 in all (7,871 LVT to RVT and
 4,974 SLVT to LVT), and the layout's own report kept setup at +8.0 ps and hold
 at +9.3 ps. SLVT now holds 6.4% of the standard cells, the standard cells leak
 0.08 mW instead of 0.15, and the repair and logic cells draw 0.11 mW less, a
-third of it in their internal power. No cell was sized down: the layout
-tool's power recovery took back its whole result on r34's database, where it
-resized 12,891 cells and left -2.0 ps of setup. ``make checks`` holds the
-SLVT share to at most 35%.
+third of it in their internal power. ``make checks`` holds the SLVT share to
+at most 35%.
+
+The layout tool's power recovery took back its whole result on r34's
+database, where it resized 12,891 cells and left -2.0 ps of setup, so from r36
+on a drive-strength recovery of the project's own (``flow/size_recovery.tcl``,
+on for ``par_lp`` alone) runs between the routed repair and the threshold
+recovery. On a full extraction it takes every data cell whose setup slack at
+SS exceeds the 15 ps margin by a guard to the next smaller cell of the same
+function, flavour and pins, in two rounds at guards of 60 and 30 ps. The x1p
+and xp sizes stay barred, as in synthesis and repair, and ports' nets,
+registers, clock gates, clock cells, hold delay cells and the spares stay as
+they are. The smaller cell is no wider and keeps its place, but its pins lie
+elsewhere, so the sized cells' nets are routed and extracted again and the
+sizes are judged on the new wires, with the threshold recovery's bounds of
+slew, margin, hold and capacitance. On r36 7,592 cells went down by 10,129
+size steps (4,074 on buffers, 5,329 on inverters, 726 on other gates), cell
+area fell from 10,144 to 9,970 um2, and the threshold recovery after it
+swapped 10,133 cells, 2,712 fewer than on r35. SLVT holds 7.9% of the
+standard cells, and the standard cells leak 0.09 mW. Most logic gates already
+stand at x1, the smallest size in use, so the sizes reach mainly the repair
+buffers and inverters.
 
 Global routing
 ^^^^^^^^^^^^^^
@@ -1183,7 +1201,7 @@ Power budget and result
 
 The budget was set from e01's split and the TT Liberty before the layout was
 built. The measured column comes from the whole sign-off run of ``par_lp``
-(run r35) split by ``make power-split``:
+(run r36) split by ``make power-split``:
 
 ===  ===========================  ======  =============  ========  ==========
 fix  part                         e01 mW  expected       measured  ``par_lp``
@@ -1193,12 +1211,12 @@ fix  part                         e01 mW  expected       measured  ``par_lp``
 1    clock gates                    1.71  -0.3 to -0.5   -1.22        2.93
 3    core_clk trunk                 4.58  0.2 to 0.5     -0.12        4.69
 \-   macro buffers, fabric_clk      0.47  0               0.01        0.46
-4    hold and repair cells          1.36  0 to 0.04       0.40        0.96
+4    hold and repair cells          1.36  0 to 0.04       0.43        0.93
 \-   registers                      9.50  0               0.00        9.50
 5    other logic                    0.71  0               0.02        0.69
 \-   macros                       104.14  0               0.00      104.14
-all  block                        129.39  4.9 to 6.2      5.48      123.91
-5    leakage of standard cells      0.19  0 to 0.1        0.11        0.08
+all  block                        129.39  4.9 to 6.2      5.51      123.88
+5    leakage of standard cells      0.19  0 to 0.1        0.10        0.09
 ===  ===========================  ======  =============  ========  ==========
 
 The last row is counted within the rows above it and shows the flavour mix
@@ -1215,7 +1233,10 @@ r34, the same layout without the threshold recovery, drew 124.02 mW and
 missed the goal by 0.02 mW; r31, before its pins were restored and its routed
 repair aimed at 15 ps, drew 123.97 mW; r28, with the gates moved before the
 tree, drew 124.46 mW. The threshold recovery (fix 5) took 0.11 mW from the
-repair and logic cells, and r35 draws 123.91 mW, within the goal of 124.0 mW.
+repair and logic cells, and r35 drew 123.91 mW, within the goal of 124.0 mW.
+r36 adds the drive-strength recovery ahead of it, which took another
+0.03 mW from the repair cells together with the smaller threshold recovery
+that follows it, and draws 123.88 mW.
 What is left to take is small: the 54 spare flip-flops draw 0.07 mW on
 ``core_clk``, and merging the gates of one enable (fix 2) was estimated at
 0.4 mW.

@@ -423,6 +423,17 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - 26,014
      - par_lp: 123.91 mW, 12,845 cells one flavour up, SLVT 6.4%
+   * - r36
+     - 45f1db7, drive-strength recovery after the routed repair
+     - GDS, whole sign-off
+     - +4.4
+     - 0
+     - +8.9 (FF)
+     - 4 tracks
+     - 0
+     - 51,336
+     - 25,841
+     - par_lp: 123.88 mW, 7,592 cells one size down, 10,133 one flavour up, SLVT 7.9%
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -437,7 +448,7 @@ the attempts r22 to r24. ``e01_generation_check.rst`` records the ECO of the
 window generation check on the closed layout, and ``e01_signoff.txt`` the
 whole sign-off runs on it. ``release_1_0.txt`` holds the release runs on both
 layouts. ``r25_power_recovery.rst`` records the power-recovered layout
-``par_lp`` (r25 to r35), ``r34_signoff.txt`` the whole sign-off runs on r31
-and r34, and ``r35_signoff.txt`` those on r35 with its release run and DRC
-draws. The figures of ``par_lp`` in ``signoff.csv`` are those of the recorded
-r35 run.
+``par_lp`` (r25 to r36), ``r34_signoff.txt`` the whole sign-off runs on r31
+and r34, and ``r35_signoff.txt`` and ``r36_signoff.txt`` those on r35 and r36
+with their release runs and DRC draws. The figures of ``par_lp`` in
+``signoff.csv`` are those of the recorded r36 run.

@@ -1,4 +1,4 @@
-Runs r25 to r35: the power-recovered layout par_lp
+Runs r25 to r36: the power-recovered layout par_lp
 ==================================================
 
 ``par_lp`` lays out the changed design (frozen RTL with the window generation
@@ -92,7 +92,13 @@ r35 (GDS)
     LVT to RVT, 4,974 SLVT to LVT) without moving a wire. The stages before
     the repair are r34's, and the final DEF differs from r34's only in cell
     flavours (the swapped cells and the fill cells beside them); every net's
-    wiring is the same. This is the layout of ``par_lp``.
+    wiring is the same. Signed off, and the layout of release 1.1 until r36.
+
+r36 (GDS)
+    r35 with a drive-strength recovery between the routed repair and the
+    threshold recovery (commit 45f1db7): data cells with setup slack to spare
+    go one size down and their nets are routed again. The stages before the
+    eco stage are r35's, byte for byte. This is the layout of ``par_lp``.
 
 The layout r35
 --------------
@@ -185,3 +191,93 @@ sign-off run. r20's and e01's final DEF came out with the checksums that
 release 1.0 recorded (``release_1_0.txt``), their final netlists equal to the
 working build's, and ``par_lp``'s final DEF and netlist byte for byte as
 r35's.
+
+The layout r36
+--------------
+
+The drive-strength recovery (``flow/size_recovery.tcl``) runs on the
+repaired database before the threshold recovery. On a full extraction it
+takes each data cell whose setup slack at SS exceeds the 15 ps margin by a
+guard to the next smaller cell of the same function, flavour and pins that
+repair may use (the library's x1p and xp sizes stay barred, as in synthesis
+and repair), in two rounds at guards of 60 and 30 ps. The smaller cell is no
+wider and keeps its place; a size is taken back where a net of the cell rises
+over 204 ps of slew, or, while the worst slack is under the margin, where the
+cell's paths are under it. The sized cells' nets are then routed and
+extracted again, and the result is judged on the new wires; a round is taken
+back whole if hold at FF falls or a capacitance limit is newly broken. Ports'
+nets, registers, clock gates, clock cells, hold delay cells and the
+``dont_touch`` spares stay.
+
+On r36 the two rounds made 7,034 and 3,095 size steps (10,129, on 7,592
+distinct cells against r35): 4,074 on buffers (2,066 BUFx3 to BUFx2, 790
+BUFx4 to BUFx3 among them), 5,329 on inverters (2,490 INVx2 to INVx1, 1,379
+INVx3 to INVx2) and 726 on other gates (283 AO32x2 to AO32x1, among others;
+86 XOR2 and XNOR2 went from x1 to x2, which is the smaller cell of the two in
+this library). The incremental global route of the sized cells' nets left
+556 tracks of overflow on 548 edges, with congestion allowed, and detailed
+routing ended with no violation. The layout's own extraction read setup at
++7.7 ps and hold at +9.3 ps after it, against +8.0 and +9.3 before. The
+threshold recovery then swapped 10,133 cells (6,205 LVT to RVT, 3,928 SLVT to
+LVT), 2,712 fewer than on r35, because the sizes had used part of the slack.
+Cell area fell from 10,144 to 9,970 um2 at sign-off. The eco stage took 2 min
+52 s on eight threads, 27 s more than r35's.
+
+The whole recorded run of ``signoff/par_lp.toml`` gave SIGNOFF PASS with 29
+checks passed in 24 minutes at ``-j 10``, power 123.88 mW, setup +4.4 ps
+(worst path from a window bank register to the splitter's lane valid) and
+hold +8.9 ps, and wrote ``par_lp``'s figures to ``signoff.csv``. The summaries
+are in ``r36_signoff.txt``. The project's own checks passed on r36's final
+netlist: scan shift through all 16 chains, both four-state runs, SLVT 7.9% of
+the standard cells, longest chain 790, and the full equivalence with the
+patched RTL (EQUIVALENT). The views built and passed ``make check-views``, and
+``make check-lp-pins`` found the LEF's size and all 1,401 pins with their
+1,451 shapes equal to e01's. A second build of the layout from its floorplan
+in another build folder gave the same final DEF and netlist, byte for byte.
+The release run, ``signoff run signoff/par_lp.toml --release``, gave SIGNOFF
+PASS with 30 checks passed, the record among them, and the DRC deck passed on
+two more draws of 111 windows each (``--only drc`` with ``--seed 2`` and
+``--seed 3``, 20 and 21 minutes at ``-j 3``, beside the release run), all on
+the same files (checksums in ``r36_signoff.txt``). r36 is the layout of
+release 1.1; r35 passed the same runs before it.
+
+=========================================  ================  ================
+figure (whole sign-off runs)               r35               r36
+=========================================  ================  ================
+power at TT                                123.91 mW         123.88 mW
+clock network                              8.62 mW           8.62 mW
+registers                                  9.50 mW           9.50 mW
+hold and repair cells                      0.96 mW           0.93 mW
+other logic                                0.69 mW           0.69 mW
+leakage of standard cells                  0.08 mW           0.09 mW
+cell area                                  10,144 um2        9,970 um2
+setup, worst of all modes and corners      +4.4 ps           +4.4 ps
+hold, worst                                +8.9 ps           +8.9 ps
+core_clk mean arrival SS, TT, FF           302, 220, 173 ps  302, 220, 173 ps
+port registers from the mean, SS           42.6 ps           42.6 ps
+clock slew (sign-off figure)               34.0 ps           34.0 ps
+static IR drop                             1.74%             1.74%
+router violations, DRC                     0, 0              0, 0
+=========================================  ================  ================
+
+=========================================  ================  ================
+figure (project's own reports)             r35               r36
+=========================================  ================  ================
+cells sized down                           0                 7,592
+threshold swaps                            12,845            10,133
+SLVT share of standard cells               6.4%              7.9%
+standard cells SLVT, LVT, RVT              4,533, 6,564,     5,579, 7,184,
+                                           59,617            57,951
+hold cells (``hold*``)                     4,932             4,932
+overflow, first global route               4 tracks          4 tracks
+overflow, global route stage's end         1,492 tracks      1,492 tracks
+overflow, route stage's global route       3 tracks          3 tracks
+overflow, sizing's incremental route       \-                556 tracks
+=========================================  ================  ================
+
+The sizes and the smaller threshold recovery after them took 0.03 mW from
+the repair cells together; the two were not measured apart. The standard
+cells' leakage rose by about 0.01 mW with 1,046 more SLVT cells. The logic
+cells drew the same 0.69 mW: most of their gates already stand at x1 (16,091
+INVx1 and 8,841 AO32x1, for example), the smallest size that synthesis and
+repair use, so few of them had a smaller size to go to.
