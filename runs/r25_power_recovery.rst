@@ -239,7 +239,12 @@ PASS with 30 checks passed, the record among them, and the DRC deck passed on
 two more draws of 111 windows each (``--only drc`` with ``--seed 2`` and
 ``--seed 3``, 20 and 21 minutes at ``-j 3``, beside the release run), all on
 the same files (checksums in ``r36_signoff.txt``). r36 is the layout of
-release 1.1; r35 passed the same runs before it.
+release 1.1; r35 passed the same runs before it. ``make signoff`` from a clean
+clone of commit a37bb3d rebuilt the three layouts, their views and the pin
+comparison, ran the whole sign-off run (SIGNOFF PASS, 30 checks with the lock)
+and ``par_lp``'s own checks, and ended with exit 0 after 38 minutes; r20's and
+e01's final DEF came out with release 1.0's checksums, and r36's final DEF and
+netlist byte for byte as above.
 
 =========================================  ================  ================
 figure (whole sign-off runs)               r35               r36
@@ -274,6 +279,15 @@ overflow, global route stage's end         1,492 tracks      1,492 tracks
 overflow, route stage's global route       3 tracks          3 tracks
 overflow, sizing's incremental route       \-                556 tracks
 =========================================  ================  ================
+
+Two probes of global routing alone on r36's clock tree database (the same as
+r35's), at four threads: with the flow's settings the first global route left
+2 tracks on 2 edges, against 4 in the eight-thread flow, so the figure moves
+with the thread count; with the macro extension replaced by blocking only the
+macros' own layers, M2 to M4, in a band of two gcells around each macro, it
+left 6 tracks on 5 edges, all at bank 1's edges, where M6 alone offers 8
+tracks a gcell. The layers that the extension blocks are therefore not the
+cause; the demand of the wires that cross bank 1 on M6 is.
 
 The sizes and the smaller threshold recovery after them took 0.03 mW from
 the repair cells together; the two were not measured apart. The standard
