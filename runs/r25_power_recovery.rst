@@ -287,7 +287,13 @@ with the thread count; with the macro extension replaced by blocking only the
 macros' own layers, M2 to M4, in a band of two gcells around each macro, it
 left 6 tracks on 5 edges, all at bank 1's edges, where M6 alone offers 8
 tracks a gcell. The layers that the extension blocks are therefore not the
-cause; the demand of the wires that cross bank 1 on M6 is.
+cause; the demand of the wires that cross bank 1 on M6 is. The first probe's
+guides put 872 nets across bank 1 on M6: 532 join the first pair's channel
+registers or bank pins to cells in the gap east of bank 1 (the pair's glue,
+which the channel's region keeps out), 213 come from the west column's units,
+and 127 are others. Keeping the glue beside its channel without crowding the
+channel, for example with a channel for each bank, is a floorplan change and
+was not tried.
 
 The sizes and the smaller threshold recovery after them took 0.03 mW from
 the repair cells together; the two were not measured apart. The standard
