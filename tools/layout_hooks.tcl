@@ -46,3 +46,10 @@ proc edits_route {} {
 proc edits_close {} {
   global_route -end_incremental
 }
+
+# Keep nets to a range of routing layers
+# The routers and the repairs keep to it as far as they can, and the buffers that repair puts on
+# such a net take it over.
+proc keep_nets_to_layers {nets layers} {
+  set_net_routing -layers $layers [lmap net $nets { get_nets [$net getName] }]
+}
