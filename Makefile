@@ -50,12 +50,31 @@ $(NETLIST): $(BUILD)/synth.hash
 # With FLOORPLAN_COUNTER_BACKS set, each pair of counter macros stands back to back with its pins
 # outward; the closed layout leaves it empty, with the pins of a pair facing each other.
 FLOORPLAN_COUNTER_BACKS :=
+# The switches below were tried on par_lp's global routing overflow (runs/r54_overflow.rst) and no
+# layout sets them. FLOORPLAN_TOP_STREET, in um, leaves rows free between the window banks and the
+# core's north edge, under a soft blockage (r55, r60).
+FLOORPLAN_TOP_STREET :=
+# With FLOORPLAN_WEST_GAP set, the first pair of window banks stands off the west column by a gap
+# (r58).
+FLOORPLAN_WEST_GAP :=
+# FLOORPLAN_DESCRIPTOR_WIDTH, in um, narrows the descriptor skid's region to that width at the
+# west edge (r62).
+FLOORPLAN_DESCRIPTOR_WIDTH :=
+# FLOORPLAN_MIDDLE_GAP, in um, sets the gap between the second and third pairs of window banks,
+# and the outer two gaps share the rest.
+FLOORPLAN_MIDDLE_GAP :=
+# FLOORPLAN_BUS_GROUP names the region whose group takes the drivers of the window banks' write
+# data bus (r56, r57).
+FLOORPLAN_BUS_GROUP :=
+export FLOORPLAN_BUS_GROUP
 
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.hash
 	@mkdir -p $(RESULTS)
 	python3 scripts/floorplan.py --netlist $(NETLIST) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --output $(FLOORPLAN_PLAN) \
-	  $(if $(FLOORPLAN_COUNTER_BACKS),--counter-backs)
+	  $(if $(FLOORPLAN_COUNTER_BACKS),--counter-backs) $(if $(FLOORPLAN_TOP_STREET),--top-street $(FLOORPLAN_TOP_STREET)) \
+	  $(if $(FLOORPLAN_WEST_GAP),--west-gap) $(if $(FLOORPLAN_DESCRIPTOR_WIDTH),--descriptor-width $(FLOORPLAN_DESCRIPTOR_WIDTH)) \
+	  $(if $(FLOORPLAN_MIDDLE_GAP),--middle-gap $(FLOORPLAN_MIDDLE_GAP))
 	/usr/bin/time -v -o $(BUILD)/floorplan.time $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 	@grep -E "^scan:|Design area" $(BUILD)/floorplan.log
 
@@ -63,7 +82,10 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.hash
 # With SPARE_PITCH set, a cluster of spare cells stands at each point of a grid of that pitch in um
 # over the core. The closed layout has none.
 SPARE_PITCH :=
-export SPARE_PITCH
+# With PLACE_ROUTABILITY set, global placement is routability driven as well (r54); no layout sets
+# it.
+PLACE_ROUTABILITY :=
+export SPARE_PITCH PLACE_ROUTABILITY
 
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(BUILD)/place.hash
@@ -117,7 +139,10 @@ GRT_MACRO_EXTENSION := 0
 # With GRT_EDIT_SESSION set, the router's edit session of each repair round opens before the
 # repairs, not after them; the closed layout leaves it empty.
 GRT_EDIT_SESSION :=
-export GRT_LAYER_ADJUSTMENTS GRT_MACRO_EXTENSION GRT_EDIT_SESSION
+# GRT_BUS_LAYERS, a range of routing layers, keeps the window banks' write data bus to it in the
+# global routes (r61); no layout sets it.
+GRT_BUS_LAYERS :=
+export GRT_LAYER_ADJUSTMENTS GRT_MACRO_EXTENSION GRT_EDIT_SESSION GRT_BUS_LAYERS
 
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.hash
@@ -668,20 +693,20 @@ check-targets:
 # Defined last, so that the settings of every stage are known when they are expanded.
 $(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MACROS)))
 $(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs),$(NETLIST)))
+  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP)),$(NETLIST)))
 $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/free_test_controls.tcl \
-  flow/scan_stitch.tcl flow/spare_cells.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY) $(SPARE_PITCH),$(RESULTS)/2_floorplan.odb))
+  flow/scan_stitch.tcl flow/spare_cells.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY) $(SPARE_PITCH)$(if $(PLACE_ROUTABILITY), routability $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION)),$(RESULTS)/2_floorplan.odb))
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))
 $(eval $(call hashed,picture_routed,$(RESULTS)/final.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/6_final.odb))
 $(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/port_reference.tcl flow/clock_report.tcl \
   flow/clock_gates.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_MACRO_BUF) $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) \
   $(GATE_MAX_SINKS) $(GATE_MAX_SPAN) $(GATE_SIZES) $(GATE_SLEW) $(SETUP_SLACK_MARGIN) \
   $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP) $(PORT_BUF_REACH),$(RESULTS)/3_place.odb))
-$(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/port_reference.tcl flow/clock_report.tcl \
+$(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/bus_nets.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/port_reference.tcl flow/clock_report.tcl \
   tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
-  $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP) $(PORT_BUF_REACH)$(if $(GRT_EDIT_SESSION), $(GRT_EDIT_SESSION)),$(RESULTS)/4_cts.odb))
-$(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl flow/reference_pins.tcl $(PIN_REFERENCE) \
-  flow/free_test_controls.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PIN_REFERENCE) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),\
+  $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP) $(PORT_BUF_REACH)$(if $(GRT_EDIT_SESSION), $(GRT_EDIT_SESSION))$(if $(GRT_BUS_LAYERS), bus $(GRT_BUS_LAYERS)),$(RESULTS)/4_cts.odb))
+$(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl flow/bus_nets.tcl flow/reference_pins.tcl $(PIN_REFERENCE) \
+  flow/free_test_controls.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PIN_REFERENCE) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION)$(if $(GRT_BUS_LAYERS), bus $(GRT_BUS_LAYERS)),\
   $(RESULTS)/5_1_grt.odb))
 $(eval $(call hashed,eco,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl flow/vt_recovery.tcl $(ECO_SIZE) flow/free_test_controls.tcl flow/port_reference.tcl tools/tools.mk tools/layout.mk \
   tools/layout_hooks.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_VT_MARGIN) $(ECO_VT_GUARDS) $(ECO_VT_MAX_SLEW)$(ECO_SIZE_SETTINGS),\

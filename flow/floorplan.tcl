@@ -109,6 +109,9 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 3 -min_distance_in_t
 source flow/join_regions.tcl
 source flow/group_glue.tcl
 group_glue {west_ahb west_descriptor}
+if {[info exists ::env(FLOORPLAN_BUS_GROUP)] && $::env(FLOORPLAN_BUS_GROUP) ne ""} {
+  group_bus_drivers {u_front.g_bank\[*\].u_bank.u_macro.u_macro} {wd_in*} $::env(FLOORPLAN_BUS_GROUP)
+}
 foreach entry $regions {
   set group [lindex $entry 0]
   puts "floorplan: region [$group getName] holds [llength [$group getInsts]] cells"

@@ -27,6 +27,10 @@ if {$::env(GRT_MACRO_EXTENSION) > 0} {
   set_macro_extension $::env(GRT_MACRO_EXTENSION)
 }
 
+# Keep the window banks' write data bus off M6, where GRT_BUS_LAYERS is set
+source flow/bus_nets.tcl
+keep_bus_layers
+
 # Route globally
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt -verbose
 

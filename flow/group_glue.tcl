@@ -124,3 +124,47 @@ proc group_glue {growing} {
     puts "floorplan: $joined($name) clock gates and glue cells joined $name"
   }
 }
+
+# Put the drivers of a bus that only macros read into one group
+# The window banks' write data is a broadcast bus: one gate a bit drives the write data pin of all
+# eight banks and nothing else. Placed freely, these gates stood in the gap east of bank 1, between
+# their inputs from the west column and the banks east of it, so that each bit crossed bank 1 twice
+# on M6, its only horizontal layer (r50). In the group of a region west of bank 1, each bit crosses
+# it once. A cell joins when it is ungrouped and combinational, and every load of its output is a
+# pin of a macro whose name matches macros and whose pin name matches pins. In r56 the first route
+# then left bank 1 clear, but the repair's buffers of the bus stood east of bank 1 again, and the
+# overflow moved to bank 6; no layout uses it (FLOORPLAN_BUS_GROUP).
+proc group_bus_drivers {macros pins name} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    error "floorplan: no group $name"
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || ![$master isCore] || [$master isSequential]} continue
+    set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} continue
+    set net [[lindex $outputs 0] getNet]
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set load_inst [$load getInst]
+      if {![[$load_inst getMaster] isBlock] || ![string match $macros [string map {\\ {}} [$load_inst getName]]]
+          || ![string match $pins [[$load getMTerm] getName]]} {
+        set loads 0
+        break
+      }
+      incr loads
+    }
+    if {$loads < 2} continue
+    $group addInst $inst
+    incr joined
+  }
+  puts "floorplan: $joined bus drivers joined $name"
+  if {$joined == 0} {
+    error "floorplan: no driver of $pins on $macros alone"
+  }
+}

@@ -9,11 +9,24 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # Place globally, timing driven
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# With PLACE_ROUTABILITY set, placement also routes globally as it spreads and swells the cells
+# where the routes overflow. It then sees the capacity of the global route stage: the same layer
+# adjustments and macro extension.
+set place_args {}
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) ne ""} {
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {$::env(GRT_MACRO_EXTENSION) > 0} {
+    set_macro_extension $::env(GRT_MACRO_EXTENSION)
+  }
+  lappend place_args -routability_driven
+}
+global_placement -timing_driven {*}$place_args -density $::env(PLACE_DENSITY)
 
 # Stitch scan chains by location, then place their end cells
 source flow/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven {*}$place_args -density $::env(PLACE_DENSITY)
 write_db $::env(RESULTS)/3_global.odb
 write_def $::env(RESULTS)/3_global.def
 

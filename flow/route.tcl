@@ -20,6 +20,8 @@ if {$::env(PIN_REFERENCE) ne ""} {
   if {$::env(GRT_MACRO_EXTENSION) > 0} {
     set_macro_extension $::env(GRT_MACRO_EXTENSION)
   }
+  source flow/bus_nets.tcl
+  keep_bus_layers
   global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS)/5_2_pins_congestion.rpt -verbose
 }
 

@@ -621,6 +621,138 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - \-
      - legalization failed; not taken
+   * - r54
+     - r50, routability-driven placement
+     - global route
+     - -16.5
+     - -55.7
+     - \-
+     - 3 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 3; not taken
+   * - r55
+     - r50, banks 2.16 um below the north edge
+     - global route
+     - -16.1
+     - -225.7
+     - \-
+     - 31 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 17; not taken
+   * - r56
+     - r50, write bus drivers in the first channel
+     - global route
+     - -41.0
+     - -372.7
+     - \-
+     - 1 track
+     - \-
+     - 51,336
+     - \-
+     - stage end 1, at bank 6; placement +10.8 ps; not taken
+   * - r57
+     - r50, write bus drivers in the AHB region
+     - global route
+     - -111.4
+     - \-
+     - \-
+     - 1 track
+     - \-
+     - 51,336
+     - \-
+     - stage end 1; not taken
+   * - r58
+     - r50, a gap west of the first pair
+     - global route
+     - -0.1
+     - -0.1
+     - \-
+     - 6 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 5, at the counters; not taken
+   * - r59
+     - r58 with r56's bus drivers
+     - global route
+     - -112.2
+     - -18,481.5
+     - \-
+     - 9 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 7; not taken
+   * - r60
+     - r56 with a 4.32 um street above the banks
+     - global route
+     - 0.0
+     - 0
+     - \-
+     - 7 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 3; not taken
+   * - r61
+     - r60 with the write bus kept to M2 to M5
+     - global route
+     - -121.5
+     - -1,781.0
+     - \-
+     - 11 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 2,797; not taken
+   * - r62
+     - r50, descriptor region 8 um wide
+     - global route
+     - 0.0
+     - 0
+     - \-
+     - 11 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 3; not taken
+   * - r63
+     - r62 with r56's bus drivers
+     - global route
+     - -135.7
+     - -56,855.9
+     - \-
+     - 9 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 4; not taken
+   * - r64
+     - r50, outer gaps 17.28 um, middle gap 9.07 um
+     - global route
+     - -1.3
+     - -1.3
+     - \-
+     - 6 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 3; not taken
+   * - r65
+     - r64 with r56's bus drivers
+     - global route
+     - -95.8
+     - -21,171.4
+     - \-
+     - 8 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 4; not taken
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -641,5 +773,7 @@ with their release runs and DRC draws. ``r37_overflow.rst`` records the
 global route stage's edit session (r37), the attempts r38 to r53 on
 ``par_lp``'s first global route and the counter macros turned back to back
 (r50), and ``r37_signoff.txt`` and ``r50_signoff.txt`` the sign-off runs on
-r37 and r50. The figures of ``par_lp`` in ``signoff.csv`` are those of the
-recorded r50 run.
+r37 and r50. ``r54_overflow.rst`` records what crosses bank 1 on r50 and
+the attempts r54 to r65 on its global routing overflow, whose settings stay
+in the Makefile as switches that no layout sets. The figures of ``par_lp`` in
+``signoff.csv`` are those of the recorded r50 run.

@@ -114,6 +114,14 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--counter-backs", action="store_true",
                         help="turn each pair of counter macros back to back, with their pins facing outward")
+    parser.add_argument("--west-gap", action="store_true",
+                        help="leave a gap between the west column and the first pair of window banks")
+    parser.add_argument("--middle-gap", type=float, default=0.0,
+                        help="width in um of the gap between the second and third pairs of window banks")
+    parser.add_argument("--descriptor-width", type=float, default=0.0,
+                        help="width in um of the descriptor skid's region at the west edge of the core")
+    parser.add_argument("--top-street", type=float, default=0.0,
+                        help="rows in um left free between the window banks and the north edge of the core")
     args = parser.parse_args()
 
     # Measure the netlist
@@ -155,16 +163,32 @@ def main():
     pair_width = 2 * window_w + window_channel
     east_edge = snap_down(core[2] - EAST_STRIP, GRID_X)
     west_edge = snap_up(core[0] + WEST_COLUMN, GRID_X)
-    pair_gap = snap_down((east_edge - west_edge - 4 * pair_width) / 3, GRID_X)
-    if pair_gap < PAIR_GAP:
-        sys.exit(f"floorplan: the pairs of banks leave {pair_gap:.1f} um between them, less than {PAIR_GAP} um")
+    # With --west-gap the first pair stands off the west column by a gap as wide as those between
+    # the pairs, so that the first channel's logic has room on both sides of its pair.
+    gaps = 4 if args.west_gap else 3
+    pair_gap = snap_down((east_edge - west_edge - 4 * pair_width) / gaps, GRID_X)
+    # With --middle-gap the gap between the second and third pairs takes that width, and the two
+    # outer gaps share the rest: the first and last pairs have a gap on one side only, and their
+    # channels' logic stood in it (r56).
+    gap_widths = [pair_gap] * 3
+    if args.middle_gap and not args.west_gap:
+        middle = snap_down(args.middle_gap, GRID_X)
+        outer = snap_down((east_edge - west_edge - 4 * pair_width - middle) / 2, GRID_X)
+        gap_widths = [outer, middle, outer]
+    if min(gap_widths) < PAIR_GAP:
+        sys.exit(f"floorplan: the pairs of banks leave {min(gap_widths):.1f} um between them, less than {PAIR_GAP} um")
 
     # Place window banks in mirrored pairs along the north edge
-    window_y = core[3] - window_h
+    # With --top-street the banks stand that far below the core's north edge. Over a bank M6 is the
+    # only horizontal layer, and the wires between the west column's top and the logic east of bank
+    # 1 overflowed the top gcell row there (r50); the street gives them M2, M4 and M6 over the
+    # whole width. It keeps to the 2.16 um grid, so the banks' pins stay on track.
+    street = snap_up(args.top_street, GRID_Y) if args.top_street > 0 else 0.0
+    window_y = core[3] - window_h - street
     window = []
     channels = []
     for pair in range(4):
-        left = west_edge + pair * (pair_width + pair_gap)
+        left = west_edge + (pair_gap if args.west_gap else 0.0) + pair * pair_width + sum(gap_widths[:pair])
         right = left + window_w + window_channel
         window.append((fmt(left), fmt(window_y), "MY"))
         window.append((fmt(right), fmt(window_y), "R0"))
@@ -212,6 +236,10 @@ def main():
         mouths.append((fmt(left), fmt(y - MOUTH_DEPTH), fmt(right), fmt(y)))
     for left, right, y in south_channels:
         mouths.append((fmt(left), fmt(y), fmt(right), fmt(y + MOUTH_DEPTH)))
+    if street > 0:
+        # The street is for wires: a soft blockage keeps the placer out of it, while repair may
+        # still put buffers there.
+        mouths.append((fmt(west_edge), fmt(window_y + window_h), fmt(east_edge), fmt(core[3])))
     strip = (fmt(east_edge), fmt(core[1]), fmt(core[2]), fmt(core[3]))
 
     # Fence the units that the plan puts beside their pins or macros
@@ -220,7 +248,13 @@ def main():
     west = (core[0], west_edge - HALO)
     regions.append(("west_ahb", west[0], snap_down(0.80 * die[3], ROW), west[1], core[3],
                     ["u_ahb_slave.", "u_config_cdc.", "u_fabric_reset.", "u_fabric_reset_core.", "u_core_reset_fabric."]))
-    regions.append(("west_descriptor", west[0], snap_down(0.35 * die[3], ROW), west[1], snap_down(0.80 * die[3], ROW),
+    # With --descriptor-width the descriptor skid's region keeps to that width at the west edge, by
+    # its pins, and leaves the rest of the west column beside bank 0 to other logic: the skid filled
+    # about 6% of the full width (r50), and the first pair's logic had room only east of bank 1.
+    descriptor_east = west[1]
+    if args.descriptor_width:
+        descriptor_east = min(west[1], snap_up(core[0] + args.descriptor_width, GRID_X))
+    regions.append(("west_descriptor", west[0], snap_down(0.35 * die[3], ROW), descriptor_east, snap_down(0.80 * die[3], ROW),
                     ["u_front.u_skid."]))
     regions.append(("west_release", west[0], core[1], west[1], snap_down(0.35 * die[3], ROW),
                     ["u_flow_counters.u_release_queue."]))
