@@ -514,12 +514,13 @@ eco-layout: eco-diff eco-checks
 # in its own build folder, with the settings below on top of the closed layout's. Its routed repair
 # aims 15 ps above zero, because on a completion input path the repair's quick extraction read 10 ps
 # more slack than the final extraction (r33). After it, cells with setup slack to spare go one drive
-# strength down where timing allows, their nets routed again (r36), and then back to a higher
-# threshold voltage (r35); each keeps 15 ps of setup slack.
+# strength down where timing allows, their nets routed again (r36), keeping 15 ps of setup slack,
+# and then back to a higher threshold voltage (r35), keeping 30 ps: on port queue paths of weak
+# cells over long wires the layout's extraction read up to 23 ps more slack than sign-off's (r66).
 LP_BUILD := build/par_lp
 LP_SETTINGS := BUILD=$(LP_BUILD) LAYOUT_NAME=par_lp RTL_FILES='$(ECO_RTL_FILES)' CHECK_PACKAGE=$(ECO_COPY)/rtl/par_pkg.sv \
   FLOORPLAN_COUNTER_BACKS=1 SPARE_PITCH=32 GATE_MAX_SINKS=16 GRT_MACRO_EXTENSION=2 GRT_EDIT_SESSION=repairs \
-  PIN_REFERENCE=$(ECO_RESULTS)/final.def ECO_SETUP_MARGIN=15 ECO_SIZE_MARGIN=15 ECO_VT_MARGIN=15
+  PIN_REFERENCE=$(ECO_RESULTS)/final.def ECO_SETUP_MARGIN=15 ECO_SIZE_MARGIN=15 ECO_VT_MARGIN=30
 
 lp-%: $(ECO_COPY)/patched
 	$(MAKE) --no-print-directory $* $(LP_SETTINGS)

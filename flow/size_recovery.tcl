@@ -8,11 +8,12 @@
 # out of use (the x1p and xp sizes) and cells under dont_touch (the spare cells) stay as they are.
 #
 # Each round sizes the candidates whose slack exceeds the round's guard and takes back, on the
-# parasitics at hand, the cells that break the slew bound and then those under the margin, until the
-# worst slack holds, as the threshold recovery does (flow/vt_recovery.tcl, whose timing procs this
-# file uses). Once routed and extracted, the cells under the margin go back and are routed again
-# while the worst slack is below the floor. A round is taken back whole if the fast corner's worst
-# hold slack falls below its value before or a capacitance limit is newly broken.
+# parasitics at hand, the cells that break the slew bound and then those under the margin or at the
+# side inputs of the paths under the floor, until the worst slack holds, as the threshold recovery
+# does (flow/vt_recovery.tcl, whose timing procs this file uses). Once routed and extracted, the
+# cells under the margin go back and are routed again while the worst slack is below the floor. A
+# round is taken back whole if the fast corner's worst hold slack falls below its value before or a
+# capacitance limit is newly broken.
 
 proc size_parts {master} {
   if {[regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive flavour]} {
@@ -115,8 +116,12 @@ proc size_take_back_slow {round margin floor} {
     }
     incr pass
     if {[llength $left] == [llength $round]} {
-      puts "size recovery: the worst setup path has no sized cell under the margin"
-      break
+      set left [vt_take_back_side $round $floor]
+      if {[llength $left] == [llength $round]} {
+        puts "size recovery: the paths under the floor have no sized cell on them or at their inputs"
+        break
+      }
+      puts "size recovery: [expr {([llength $round] - [llength $left]) / 3}] sized drivers of side inputs of the paths under the floor taken back"
     }
     set round $left
   }

@@ -8,9 +8,12 @@
 #
 # Each round swaps the candidates whose slack exceeds the round's guard, times the layout again, and
 # takes back every swap of the round whose cell now has less than the margin, until the worst slack
-# of the round is no worse than the margin or than the worst slack before the round. Hold can only
-# gain from slower data cells, and the round is taken back whole if the fast corner's worst hold slack
-# falls below its value before the round or a slew or capacitance limit is newly broken.
+# of the round is no worse than the margin or than the worst slack before the round. Where the paths
+# under that floor hold no swapped cell under the margin, the swapped cells that drive the other
+# inputs of their cells go back, and only where there are none either is the round taken back
+# whole. Hold can only gain from slower data cells, and the round is taken back whole if the fast
+# corner's worst hold slack falls below its value before the round or a slew or capacitance limit
+# is newly broken.
 
 proc vt_flavour {master} {
   if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
@@ -97,6 +100,50 @@ proc vt_take_back {round} {
   }
 }
 
+# Take back the changed cells of a round that drive the side inputs of the paths under the floor
+# A cell's output slew is the worst over its input arcs, so a path with no changed cell on it slows
+# down where a changed, slower cell drives another input of one of its cells. On r50, after the
+# first take-back of the threshold recovery's first round, the worst path held no swapped cell,
+# and 13 of its cells had a swapped cell on another input; the round was then taken back whole,
+# and so were the two after it. Taking back the swapped cells that load the path's nets instead
+# made it 1.3 ps worse, so those stay. Returns the cells of the round that are left; the
+# paths are those of up to 200 endpoints.
+proc vt_take_back_side {round floor} {
+  set members [dict create]
+  foreach {cell old target} $round {
+    dict set members [get_full_name $cell] 1
+  }
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -slack_max $floor -group_path_count 200 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} continue
+        foreach source [get_pins -of_objects $net -filter "direction == output"] {
+          set name [get_full_name [get_cells -of_objects $source]]
+          if {[dict exists $members $name]} {
+            dict set drivers $name 1
+          }
+        }
+      }
+    }
+  }
+  set left {}
+  foreach {cell old target} $round {
+    if {[dict exists $drivers [get_full_name $cell]]} {
+      replace_cell $cell [vt_lib_cell $old]
+    } else {
+      lappend left $cell $old $target
+    }
+  }
+  return $left
+}
+
 # margin: setup slack in ps that a swapped cell keeps; guards: one round for each, in ps above the
 # margin; hold_margin: hold slack in ps that the fast corner keeps, or its value before a round where
 # that is less; max_slew: slew in ps that no net of a swapped cell may exceed
@@ -143,9 +190,14 @@ proc vt_recover {margin guards hold_margin max_slew} {
       }
       incr pass
       if {[llength $left] == [llength $round]} {
-        puts "vt recovery: guard $guard ps taken back, the worst setup path has no swapped cell under the margin"
-        vt_take_back $round
-        set left {}
+        set left [vt_take_back_side $round $floor]
+        if {[llength $left] == [llength $round]} {
+          puts "vt recovery: guard $guard ps taken back, the paths under the floor have no swapped cell on them or at their inputs"
+          vt_take_back $round
+          set left {}
+        } else {
+          puts "vt recovery: guard $guard ps, [expr {([llength $round] - [llength $left]) / 3}] swapped drivers of side inputs of the paths under the floor taken back"
+        }
       }
       set round $left
     }
