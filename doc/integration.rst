@@ -165,9 +165,9 @@ ports, port budgets and supplies are those of e01.
 What changes for the chip:
 
 =================================  ===============  ===============
-figure (whole sign-off runs)       e01              ``par_lp``, r50
+figure (whole sign-off runs)       e01              ``par_lp``, r67
 =================================  ===============  ===============
-power, workload at TT              129.4 mW         123.72 mW
+power, workload at TT              129.4 mW         123.67 mW
 core_clk mean arrival, SS          337 ps           296 ps
 core_clk mean arrival, TT          243 ps           214 ps
 core_clk mean arrival, FF          190 ps           167 ps

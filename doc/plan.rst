@@ -1120,8 +1120,20 @@ On r50, whose placement differs, the sizes took 10,948 steps and left setup
 at the margin, so the threshold recovery took back each of its rounds: the
 worst path fell under the margin with none of the swapped cells on it under
 the margin, and a round whose culprit it cannot find goes back whole. SLVT
-holds 13.7% of the standard cells, they leak 0.13 mW, and cell area at
-sign-off is 9,821 um2.
+held 13.7% of the standard cells, they leaked 0.13 mW, and cell area at
+sign-off is 9,821 um2. From r66 on, where the paths under the floor hold no
+swapped cell under the margin, the recovery takes back the swapped cells that
+drive another input of a cell on them, whose slower slews had slowed the
+path, and only where there are none the whole round; the drive-strength
+recovery's take-back does the same (``runs/r66_vt_recovery.rst``). With the
+15 ps margin it swapped 9,806 cells and sign-off failed at -7.2 ps (r66), on
+a port queue path of INVx1 cells over long wires where the layout's
+extraction reads 23 ps more slack than sign-off's (``make compare-timing``:
+median 1.6 ps over the worst 50 endpoints). The threshold recovery therefore
+keeps 30 ps; r67, the layout of release 1.1 and r50's up to the route stage,
+swapped 8,256 cells (5,168 LVT to RVT, 3,088 SLVT to LVT). SLVT holds 9.2%
+of the standard cells, they leak 0.09 mW, and setup at sign-off is +10.9 ps
+on the same port queue path as r50.
 
 Global routing
 ^^^^^^^^^^^^^^
@@ -1139,8 +1151,18 @@ with its pins outward (``FLOORPLAN_COUNTER_BACKS``): where bank 1 was relieved,
 the overflow moved to counter 0, whose pins faced the pair's channel while the
 first counter bank's logic stood on both sides of it. On r50 the first route
 leaves 2 tracks, the stage ends with 1, and the route stage's fresh route
-leaves 1, all at bank 1's edges. The target of no overflow is still missed
-(see *Power budget and result* below, and the run record of r37 to r53).
+leaves 1, all at bank 1's edges; r67, the layout of release 1.1, is r50 up
+to the route stage. The target of no overflow is still missed (see *Power
+budget and result* below, and the run records of r37 to r53 and r54 to r65).
+Over the middle of bank 1, 930 nets cross on M6 against about 1,150 tracks;
+most join the first pair's channel to its logic in the gap east of bank 1,
+which the channel's fence keeps out, or the west column to that gap. The
+window banks' write data is a broadcast bus to all eight banks, and its
+drivers stood in that gap, so each bit crossed bank 1 twice. In the first
+pair's channel (r56) they left bank 1 clear at the first route, with 1 track
+at bank 6 and setup 41 ps short; routability-driven placement, a street above
+the banks, the bus kept to M2-M5, a west gap, a narrower descriptor region
+and wider outer gaps each left 3 to 31 tracks at the first route.
 
 Spare cells
 ^^^^^^^^^^^
@@ -1217,7 +1239,7 @@ Power budget and result
 
 The budget was set from e01's split and the TT Liberty before the layout was
 built. The measured column comes from the whole sign-off run of ``par_lp``
-(run r50) split by ``make power-split``:
+(run r67) split by ``make power-split``:
 
 ===  ===========================  ======  =============  ========  ==========
 fix  part                         e01 mW  expected       measured  ``par_lp``
@@ -1227,12 +1249,12 @@ fix  part                         e01 mW  expected       measured  ``par_lp``
 1    clock gates                    1.71  -0.3 to -0.5   -1.20        2.91
 3    core_clk trunk                 4.58  0.2 to 0.5      0.05        4.53
 \-   macro buffers, fabric_clk      0.47  0               0.02        0.45
-4    hold and repair cells          1.36  0 to 0.04       0.42        0.94
+4    hold and repair cells          1.36  0 to 0.04       0.45        0.91
 \-   registers                      9.50  0               0.02        9.48
-5    other logic                    0.71  0               0.01        0.70
+5    other logic                    0.71  0               0.03        0.68
 \-   macros                       104.14  0               0.00      104.14
-all  block                        129.39  4.9 to 6.2      5.67      123.72
-5    leakage of standard cells      0.19  0 to 0.1        0.06        0.13
+all  block                        129.39  4.9 to 6.2      5.72      123.67
+5    leakage of standard cells      0.19  0 to 0.1        0.10        0.09
 ===  ===========================  ======  =============  ========  ==========
 
 The last row is counted within the rows above it and shows the flavour mix
@@ -1255,7 +1277,8 @@ r36 adds the drive-strength recovery ahead of it, which took another
 that follows it, and draws 123.88 mW. r37, with the global route stage's edit
 session opened before the repairs, draws 123.87 mW, and r50, with the counter
 macros back to back, 123.72 mW, although its threshold recovery swapped no
-cell (see Leakage and sizing).
+cell (see Leakage and sizing). r67, whose threshold recovery swaps again,
+draws 123.67 mW.
 What is left to take is small: the 54 spare flip-flops draw 0.07 mW on
 ``core_clk``, and merging the gates of one enable (fix 2) was estimated at
 0.4 mW.

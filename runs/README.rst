@@ -753,6 +753,28 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - \-
      - stage end 4; not taken
+   * - r66
+     - r50 with side-input drivers taken back, 15 ps
+     - GDS, whole sign-off
+     - -7.2
+     - -7.2
+     - +7.6 (FF)
+     - 2 tracks
+     - 0
+     - 51,336
+     - 25,692
+     - par_lp: SIGNOFF FAIL on setup, 9,806 threshold swaps, SLVT 8.0%, 123.65 mW
+   * - r67
+     - 31d2114, the threshold recovery at 30 ps
+     - GDS, whole sign-off
+     - +10.9
+     - 0
+     - +7.6 (FF)
+     - 2 tracks
+     - 0
+     - 51,336
+     - 25,692
+     - par_lp: 123.67 mW, 8,256 threshold swaps, SLVT 9.2%; release 1.1
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -775,5 +797,7 @@ global route stage's edit session (r37), the attempts r38 to r53 on
 (r50), and ``r37_signoff.txt`` and ``r50_signoff.txt`` the sign-off runs on
 r37 and r50. ``r54_overflow.rst`` records what crosses bank 1 on r50 and
 the attempts r54 to r65 on its global routing overflow, whose settings stay
-in the Makefile as switches that no layout sets. The figures of ``par_lp`` in
-``signoff.csv`` are those of the recorded r50 run.
+in the Makefile as switches that no layout sets. ``r66_vt_recovery.rst``
+records the threshold recovery's fix (r66 and r67), and ``r67_signoff.txt``
+the sign-off runs on r67, the layout of release 1.1. The figures of
+``par_lp`` in ``signoff.csv`` are those of the recorded r67 run.

@@ -50,9 +50,9 @@ par_lp,exceptions,18
 par_lp,hold_slack_ns,0.007598
 par_lp,max_delays_ns,32.943
 par_lp,period_ns,0.943
-par_lp,power_mw,123.721
+par_lp,power_mw,123.667
 par_lp,segment_rate_per_lane,1
-par_lp,setup_slack_ns,0.010945
+par_lp,setup_slack_ns,0.010856
 par_lp,synth_cells,51336
 par_lp,timed_endpoints,57638
 par_lp,wire_length_um,970084
