@@ -31,11 +31,13 @@ all: place picture
 # Content hashes
 # A stage reruns when the hash of its inputs changes, never because a file was only touched.
 # $(call hashed,NAME,FILES,SETTINGS,EARLIER STAGE[,FOLDER]), where FOLDER defaults to $(BUILD)
+# Each make writes its hash to a file of its own before comparing and renaming it, so that two makes
+# that check the same stage side by side (as CI's background steps do) do not remove each other's file.
 define hashed
 $(or $(5),$(BUILD))/$(1).hash: FORCE | $(4)
 	@mkdir -p $(or $(5),$(BUILD))
-	@{ for file in $(2); do sha256sum < $$$$file; done; echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { for file in $(2); do sha256sum < $$$$file; done; echo '$(3)'; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Synthesis
