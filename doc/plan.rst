@@ -1153,7 +1153,7 @@ first counter bank's logic stood on both sides of it. On r50 the first route
 leaves 2 tracks, the stage ends with 1, and the route stage's fresh route
 leaves 1, all at bank 1's edges; r67, the layout of release 1.1, is r50 up
 to the route stage. The target of no overflow is still missed (see *Power
-budget and result* below, and the run records of r37 to r53 and r54 to r65).
+budget and result* below, and the run records of r37 to r53, r54 to r65 and r68 to r77).
 Over the middle of bank 1, 930 nets cross on M6 against about 1,150 tracks;
 most join the first pair's channel to its logic in the gap east of bank 1,
 which the channel's fence keeps out, or the west column to that gap. The
@@ -1162,7 +1162,15 @@ drivers stood in that gap, so each bit crossed bank 1 twice. In the first
 pair's channel (r56) they left bank 1 clear at the first route, with 1 track
 at bank 6 and setup 41 ps short; routability-driven placement, a street above
 the banks, the bus kept to M2-M5, a west gap, a narrower descriptor region
-and wider outer gaps each left 3 to 31 tracks at the first route.
+and wider outer gaps each left 3 to 31 tracks at the first route. The
+gates that serve one channel alone, such as the multiplexer before each stage
+5 window register, also stood outside its fence, and each of their bits
+crossed a bank three times; put into the channel's group (r69 to r73, r77)
+they cut the first route's wirelength by 10%, but the channels' edges then
+overflowed by 3 to 27 tracks and setup fell short by 11 to 123 ps at the
+stage's end. Splitting the write data bus by channel (r74) left 4 tracks at
+the first route and 1 at the stage's end, because placement's repair took
+the split buffers out again; kept in place (r75, r76), they left 8 and 9.
 
 Spare cells
 ^^^^^^^^^^^

@@ -112,6 +112,15 @@ group_glue {west_ahb west_descriptor}
 if {[info exists ::env(FLOORPLAN_BUS_GROUP)] && $::env(FLOORPLAN_BUS_GROUP) ne ""} {
   group_bus_drivers {u_front.g_bank\[*\].u_bank.u_macro.u_macro} {wd_in*} $::env(FLOORPLAN_BUS_GROUP)
 }
+if {[info exists ::env(FLOORPLAN_BUS_SPLIT)] && $::env(FLOORPLAN_BUS_SPLIT) ne ""} {
+  split_bus_by_channel {u_front.g_bank\[*\].u_bank.u_macro.u_macro} {wd_in*} {*}$::env(FLOORPLAN_BUS_SPLIT)
+}
+if {[info exists ::env(FLOORPLAN_CHANNEL_MACROS)] && $::env(FLOORPLAN_CHANNEL_MACROS) ne ""} {
+  mark_channel_macros $::env(FLOORPLAN_CHANNEL_MACROS)
+}
+if {[info exists ::env(FLOORPLAN_CHANNEL_GLUE)] && $::env(FLOORPLAN_CHANNEL_GLUE) ne ""} {
+  group_channel_glue $::env(FLOORPLAN_CHANNEL_GLUE)
+}
 foreach entry $regions {
   set group [lindex $entry 0]
   puts "floorplan: region [$group getName] holds [llength [$group getInsts]] cells"

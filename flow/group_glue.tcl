@@ -168,3 +168,181 @@ proc group_bus_drivers {macros pins name} {
     error "floorplan: no driver of $pins on $macros alone"
   }
 }
+
+# The tried switches below stay for the record of r69 to r76 (runs/r68_overflow.rst); no layout
+# sets them.
+
+# Return a map from each bank macro to the name of the channel region whose unit prefix it carries
+# Only the regions named in names and the macros whose names match macros are listed.
+proc channel_macro_map {names macros} {
+  set block [ord::get_db_block]
+  set map [dict create]
+  foreach entry $::floorplan_regions {
+    lassign $entry name x1 y1 x2 y2 prefixes
+    if {$name ni $names} continue
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set inst_name [string map {\\ {}} [$inst getName]]
+      if {![string match $macros $inst_name]} continue
+      foreach prefix $prefixes {
+        if {[string first $prefix $inst_name] == 0} {
+          dict set map $inst $name
+        }
+      }
+    }
+  }
+  if {![dict size $map]} {
+    error "floorplan: no macro in the regions $names"
+  }
+  return $map
+}
+
+# Return an instance's group name, or its channel's for a listed macro, or "" outside any group
+proc channel_member {inst map} {
+  if {[dict exists $map $inst]} {
+    return [dict get $map $inst]
+  }
+  set group [$inst getGroup]
+  return [expr {$group eq "NULL" ? "" : [$group getName]}]
+}
+
+# Put the gates that serve one bank channel alone into that channel's group
+# A channel's group holds the registers of its two banks, but the gates between them and the banks'
+# read pins, such as the multiplexer before each stage 5 window register, have no unit name and
+# the fence keeps them out: in r68 those of the last pair stood west of bank 6 and those of the
+# first pair east of bank 1, so that each bit crossed a bank three times on M6. A combinational
+# cell joins a channel's group when every load of its output is a cell of that group or a pin of
+# one of its banks, at least one input comes from the group or its banks, and no input comes from
+# another group or a port; an ungrouped driver does not keep it out, so that the buffer of a select
+# line joins in a later pass, once its loads have. Passes repeat until none joins (r69 to r73).
+proc group_channel_glue {names} {
+  set block [ord::get_db_block]
+  set map [channel_macro_map $names *]
+  array set joined {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set joining {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || ![$master isCore] || [$master isSequential]} continue
+      if {[string match {ICG*} [$master getName]] || [string match {TAP*} [$master getName]]} continue
+      set load_groups {}
+      set input_groups {}
+      set outputs 0
+      set at_port 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$term isOutputSignal]} {
+          incr outputs
+          if {[llength [$net getBTerms]]} {
+            set at_port 1
+            break
+          }
+          foreach other [$net getITerms] {
+            if {$other ne $term} {
+              lappend load_groups [channel_member [$other getInst] $map]
+            }
+          }
+        } elseif {[llength [$net getBTerms]]} {
+          lappend input_groups port
+        } else {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend input_groups [channel_member [$other getInst] $map]
+            }
+          }
+        }
+      }
+      if {$at_port || !$outputs} continue
+      set load_groups [lsort -unique $load_groups]
+      if {[llength $load_groups] != 1 || [lindex $load_groups 0] ni $names} continue
+      set name [lindex $load_groups 0]
+      set own 0
+      set foreign 0
+      foreach group $input_groups {
+        if {$group eq $name} {
+          set own 1
+        } elseif {$group ne ""} {
+          set foreign 1
+        }
+      }
+      if {$own && !$foreign} {
+        lappend joining $inst $name
+      }
+    }
+    if {![llength $joining]} break
+    foreach {inst name} $joining {
+      [$block findGroup $name] addInst $inst
+      incr joined($name)
+    }
+  }
+  foreach name [lsort [array names joined]] {
+    puts "floorplan: $joined($name) gates that serve the channel alone joined $name"
+  }
+}
+
+# Give each bank channel its own driver of the window banks' write data
+# Every bit of the write data reaches the same pin of all eight banks. Placement's repair buffered
+# these long nets with buffers in the gaps beside the channels, which drove the pins of the channel
+# west of them back across a bank (r56, r68). Here each net that reaches the pins of banks in more
+# than one channel gets a buffer of the cell master in each such channel's group, which drives
+# that channel's bank pins alone, so that the net between them runs along the bank row. With keep,
+# the buffers are marked do-not-touch: without it, placement's repair took them out and built its
+# own trees again (r73, r74); with it, setup at the global route stage's end was 145 ps short (r75,
+# r76).
+proc split_bus_by_channel {macros pins master_name {keep ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "floorplan: no cell $master_name"
+  }
+  if {$keep ni {"" keep}} {
+    error "floorplan: FLOORPLAN_BUS_SPLIT takes a cell and optionally keep, not $keep"
+  }
+  set map [channel_macro_map [lmap entry $::floorplan_regions { lindex $entry 0 }] $macros]
+  set split 0
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set by_group [dict create]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[dict exists $map $inst] && [string match $pins [[$term getMTerm] getName]]} {
+        dict lappend by_group [dict get $map $inst] $term
+      }
+    }
+    if {[dict size $by_group] < 2} continue
+    incr split
+    foreach name [lsort [dict keys $by_group]] {
+      set buffer [odb::dbInst_create $block $master "wd_split_${count}"]
+      set branch [odb::dbNet_create $block "wd_split_${count}_net"]
+      incr count
+      foreach term [dict get $by_group $name] {
+        $term disconnect
+        $term connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      [$block findGroup $name] addInst $buffer
+      if {$keep eq "keep"} {
+        $buffer setDoNotTouch 1
+      }
+    }
+  }
+  puts "floorplan: $count buffers split $split write data nets by channel"
+  if {$split == 0} {
+    error "floorplan: no net reaches $pins of banks in two channels"
+  }
+}
+
+# Mark each bank macro with the group of the channel in front of its pins
+# join_regions reads the property channel_group (member_group), so that a repair or hold buffer
+# that drives only a bank's pins joins the channel instead of being moved out of its fence into the
+# nearest gap (r71, r72, r75).
+proc mark_channel_macros {names} {
+  set map [channel_macro_map $names *]
+  dict for {inst name} $map {
+    odb::dbStringProperty_create $inst channel_group $name
+  }
+  puts "floorplan: [dict size $map] bank macros marked with their channel"
+}

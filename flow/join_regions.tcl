@@ -31,7 +31,7 @@ proc join_regions {} {
         }
         foreach load [$net getITerms] {
           if {![$load isInputSignal]} continue
-          set load_group [[$load getInst] getGroup]
+          set load_group [member_group [$load getInst]]
           if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
             set group NULL
             break
@@ -68,7 +68,7 @@ proc join_regions {} {
       foreach term [$inst getITerms] {
         if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
         foreach source [[$term getNet] getITerms] {
-          if {[$source isOutputSignal] && [[$source getInst] getGroup] ne $group} {
+          if {[$source isOutputSignal] && [member_group [$source getInst]] ne $group} {
             set inside 0
           }
         }
@@ -83,6 +83,22 @@ proc join_regions {} {
     if {!$added} break
   }
   puts "regions: $joined cells joined the region of their loads"
+}
+
+# Return an instance's group, and for a bank macro the group of its channel
+# The floorplan gives a bank macro the property channel_group where FLOORPLAN_CHANNEL_MACROS names
+# its channel, so that a cell that drives only the bank's pins joins the channel in front of them.
+# Without the property a macro has no group, as before.
+proc member_group {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL" || ![[$inst getMaster] isBlock]} {
+    return $group
+  }
+  set property [odb::dbStringProperty_find $inst channel_group]
+  if {$property eq "NULL"} {
+    return NULL
+  }
+  return [[ord::get_db_block] findGroup [$property getValue]]
 }
 
 # Return the group whose region holds a port's pin, or lies within reach of it, else NULL

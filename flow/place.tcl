@@ -42,6 +42,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
+# With FLOORPLAN_CHANNEL_MACROS set, a new cell whose loads all lie in one region, a channel's bank
+# pins counting as that channel's, joins the region after each repair here, as it does in the clock
+# tree and global route stages (r71, r72, r75)
+set join_channels [expr {[info exists ::env(FLOORPLAN_CHANNEL_MACROS)] && $::env(FLOORPLAN_CHANNEL_MACROS) ne ""}]
+if {$join_channels} {
+  source flow/join_regions.tcl
+  join_regions
+}
+
 # Add the spare cell clusters
 if {$::env(SPARE_PITCH) ne ""} {
   source flow/spare_cells.tcl
@@ -65,6 +74,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # legalization because buffers that it drops into a fenced unit's region would be moved far out.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+if {$join_channels} {
+  join_regions
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -775,6 +775,116 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - 25,692
      - par_lp: 123.67 mW, 8,256 threshold swaps, SLVT 9.2%; release 1.1
+   * - r68
+     - r67, write bus drivers in the first channel (r56 again)
+     - global route
+     - -41.0
+     - -372.7
+     - \-
+     - 1 track
+     - \-
+     - 51,336
+     - \-
+     - stage end 1, at bank 6's pin edge; not taken
+   * - r69
+     - r68 with the channels' own gates in their groups
+     - global route
+     - -103.6
+     - -14,543.2
+     - \-
+     - 3 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 3, at bank 1; first route wirelength -10%; not taken
+   * - r70
+     - r67 with the channels' own gates in their groups
+     - global route
+     - -10.9
+     - -10.9
+     - \-
+     - 24 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 10, at bank 1's east edge; not taken
+   * - r71
+     - r69 with the bank macros counted in their channels
+     - global route
+     - -68.4
+     - -8,728.7
+     - \-
+     - 27 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 9; not taken
+   * - r72
+     - r70 with the bank macros counted in their channels
+     - global route
+     - -112.8
+     - -29,848.0
+     - \-
+     - 19 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 4; not taken
+   * - r73
+     - r71 with the write bus split by channel
+     - global route
+     - -78.4
+     - -24,194.2
+     - \-
+     - 7 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 4; not taken
+   * - r74
+     - r68 with the write bus split by channel
+     - global route
+     - 0.0
+     - 0
+     - \-
+     - 4 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 1, below bank 1; not taken
+   * - r75
+     - r74 with the split buffers kept, bank macros counted
+     - global route
+     - -145.5
+     - -38,342.1
+     - \-
+     - 8 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 5; not taken
+   * - r76
+     - r74 with the split buffers kept
+     - global route
+     - -145.5
+     - -29,893.7
+     - \-
+     - 9 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 6; not taken
+   * - r77
+     - r68 with the last channel's own gates in its group
+     - global route
+     - -122.7
+     - -34,297.7
+     - \-
+     - 4 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 4; not taken
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -799,5 +909,7 @@ r37 and r50. ``r54_overflow.rst`` records what crosses bank 1 on r50 and
 the attempts r54 to r65 on its global routing overflow, whose settings stay
 in the Makefile as switches that no layout sets. ``r66_vt_recovery.rst``
 records the threshold recovery's fix (r66 and r67), and ``r67_signoff.txt``
-the sign-off runs on r67, the layout of release 1.1. The figures of
+the sign-off runs on r67, the layout of release 1.1. ``r68_overflow.rst``
+records what the overflowing edges of r67 and r68 carry and the attempts r68
+to r77, whose switches stay in the Makefile too. The figures of
 ``par_lp`` in ``signoff.csv`` are those of the recorded r67 run.
