@@ -82,6 +82,10 @@ FLOORPLAN_BUS_SPLIT :=
 # each of its repairs.
 FLOORPLAN_CHANNEL_MACROS :=
 export FLOORPLAN_CHANNEL_GLUE FLOORPLAN_BUS_SPLIT FLOORPLAN_CHANNEL_MACROS
+# PDN_M6_STRAPS gives the M6 supply straps' width, spacing, pitch and offset in um (flow/pdn.tcl).
+# It was tried on the same overflow in r78 to r80 (runs/r78_overflow.rst), and no layout sets it.
+PDN_M6_STRAPS :=
+export PDN_M6_STRAPS
 
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.hash
@@ -709,7 +713,7 @@ check-targets:
 # Defined last, so that the settings of every stage are known when they are expanded.
 $(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MACROS)))
 $(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP))$(if $(FLOORPLAN_CHANNEL_GLUE), channel glue $(FLOORPLAN_CHANNEL_GLUE))$(if $(FLOORPLAN_BUS_SPLIT), bus split $(FLOORPLAN_BUS_SPLIT))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros $(FLOORPLAN_CHANNEL_MACROS)),$(NETLIST)))
+  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP))$(if $(FLOORPLAN_CHANNEL_GLUE), channel glue $(FLOORPLAN_CHANNEL_GLUE))$(if $(FLOORPLAN_BUS_SPLIT), bus split $(FLOORPLAN_BUS_SPLIT))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros $(FLOORPLAN_CHANNEL_MACROS))$(if $(PDN_M6_STRAPS), m6 straps $(PDN_M6_STRAPS)),$(NETLIST)))
 $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/free_test_controls.tcl \
   flow/scan_stitch.tcl flow/spare_cells.tcl flow/join_regions.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY) $(SPARE_PITCH)$(if $(PLACE_ROUTABILITY), routability $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros),$(RESULTS)/2_floorplan.odb))
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))

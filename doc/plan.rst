@@ -1153,7 +1153,7 @@ first counter bank's logic stood on both sides of it. On r50 the first route
 leaves 2 tracks, the stage ends with 1, and the route stage's fresh route
 leaves 1, all at bank 1's edges; r67, the layout of release 1.1, is r50 up
 to the route stage. The target of no overflow is still missed (see *Power
-budget and result* below, and the run records of r37 to r53, r54 to r65 and r68 to r77).
+budget and result* below, and the run records of r37 to r53, r54 to r65, r68 to r77 and r78 to r80).
 Over the middle of bank 1, 930 nets cross on M6 against about 1,150 tracks;
 most join the first pair's channel to its logic in the gap east of bank 1,
 which the channel's fence keeps out, or the west column to that gap. The
@@ -1171,6 +1171,11 @@ overflowed by 3 to 27 tracks and setup fell short by 11 to 123 ps at the
 stage's end. Splitting the write data bus by channel (r74) left 4 tracks at
 the first route and 1 at the stage's end, because placement's repair took
 the split buffers out again; kept in place (r75, r76), they left 8 and 9.
+Narrower M6 supply straps (0.16 um), VDD and VSS straps alternating every
+5.4 um, and both (r78 to r80) raised the router's M6 capacity by 5 to 11%,
+which r67's worst static drop of 1.74% against 3% allows, but the edges at bank 1
+lie on gcell rows between the straps, which keep 8 tracks, and the first route
+left 10 to 18 tracks.
 
 Spare cells
 ^^^^^^^^^^^

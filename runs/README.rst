@@ -885,6 +885,39 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - \-
      - stage end 4; not taken
+   * - r78
+     - r67 with 0.16 um M6 supply straps
+     - global route
+     - -10.1
+     - -10.7
+     - \-
+     - 15 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 11; not taken
+   * - r79
+     - r67 with the M6 straps alternating VDD and VSS
+     - global route
+     - 0.0
+     - 0
+     - \-
+     - 10 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 7; not taken
+   * - r80
+     - r79 with 0.16 um M6 straps
+     - global route
+     - 0.0
+     - 0
+     - \-
+     - 18 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 12; not taken
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -911,5 +944,7 @@ in the Makefile as switches that no layout sets. ``r66_vt_recovery.rst``
 records the threshold recovery's fix (r66 and r67), and ``r67_signoff.txt``
 the sign-off runs on r67, the layout of release 1.1. ``r68_overflow.rst``
 records what the overflowing edges of r67 and r68 carry and the attempts r68
-to r77, whose switches stay in the Makefile too. The figures of
+to r77, whose switches stay in the Makefile too. ``r78_overflow.rst`` records
+r78 to r80, narrower and sparser M6 supply straps, whose switch stays there
+as well. The figures of
 ``par_lp`` in ``signoff.csv`` are those of the recorded r67 run.
