@@ -81,7 +81,11 @@ FLOORPLAN_BUS_SPLIT :=
 # group where a cell that drives them joins a region, and makes placement join such cells after
 # each of its repairs.
 FLOORPLAN_CHANNEL_MACROS :=
-export FLOORPLAN_CHANNEL_GLUE FLOORPLAN_BUS_SPLIT FLOORPLAN_CHANNEL_MACROS
+# FLOORPLAN_CHANNEL_FENCE changes the window bank channels' regions: 'suggested' makes them soft,
+# 'none' leaves them out, and 'pairs' widens each over its pair of banks and half of each gap beside
+# it. It was tried on the same overflow in r81 to r83 (runs/r81_overflow.rst), and no layout sets it.
+FLOORPLAN_CHANNEL_FENCE :=
+export FLOORPLAN_CHANNEL_GLUE FLOORPLAN_BUS_SPLIT FLOORPLAN_CHANNEL_MACROS FLOORPLAN_CHANNEL_FENCE
 # PDN_M6_STRAPS gives the M6 supply straps' width, spacing, pitch and offset in um (flow/pdn.tcl).
 # It was tried on the same overflow in r78 to r80 (runs/r78_overflow.rst), and no layout sets it.
 PDN_M6_STRAPS :=
@@ -93,7 +97,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.hash
 	python3 scripts/floorplan.py --netlist $(NETLIST) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --output $(FLOORPLAN_PLAN) \
 	  $(if $(FLOORPLAN_COUNTER_BACKS),--counter-backs) $(if $(FLOORPLAN_TOP_STREET),--top-street $(FLOORPLAN_TOP_STREET)) \
 	  $(if $(FLOORPLAN_WEST_GAP),--west-gap) $(if $(FLOORPLAN_DESCRIPTOR_WIDTH),--descriptor-width $(FLOORPLAN_DESCRIPTOR_WIDTH)) \
-	  $(if $(FLOORPLAN_MIDDLE_GAP),--middle-gap $(FLOORPLAN_MIDDLE_GAP))
+	  $(if $(FLOORPLAN_MIDDLE_GAP),--middle-gap $(FLOORPLAN_MIDDLE_GAP)) $(if $(filter pairs,$(FLOORPLAN_CHANNEL_FENCE)),--pair-fences)
 	/usr/bin/time -v -o $(BUILD)/floorplan.time $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 	@grep -E "^scan:|Design area" $(BUILD)/floorplan.log
 
@@ -713,7 +717,7 @@ check-targets:
 # Defined last, so that the settings of every stage are known when they are expanded.
 $(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MACROS)))
 $(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP))$(if $(FLOORPLAN_CHANNEL_GLUE), channel glue $(FLOORPLAN_CHANNEL_GLUE))$(if $(FLOORPLAN_BUS_SPLIT), bus split $(FLOORPLAN_BUS_SPLIT))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros $(FLOORPLAN_CHANNEL_MACROS))$(if $(PDN_M6_STRAPS), m6 straps $(PDN_M6_STRAPS)),$(NETLIST)))
+  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP))$(if $(FLOORPLAN_CHANNEL_GLUE), channel glue $(FLOORPLAN_CHANNEL_GLUE))$(if $(FLOORPLAN_BUS_SPLIT), bus split $(FLOORPLAN_BUS_SPLIT))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros $(FLOORPLAN_CHANNEL_MACROS))$(if $(PDN_M6_STRAPS), m6 straps $(PDN_M6_STRAPS))$(if $(FLOORPLAN_CHANNEL_FENCE), channel fence $(FLOORPLAN_CHANNEL_FENCE)),$(NETLIST)))
 $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/free_test_controls.tcl \
   flow/scan_stitch.tcl flow/spare_cells.tcl flow/join_regions.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY) $(SPARE_PITCH)$(if $(PLACE_ROUTABILITY), routability $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros),$(RESULTS)/2_floorplan.odb))
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))

@@ -1153,7 +1153,7 @@ first counter bank's logic stood on both sides of it. On r50 the first route
 leaves 2 tracks, the stage ends with 1, and the route stage's fresh route
 leaves 1, all at bank 1's edges; r67, the layout of release 1.1, is r50 up
 to the route stage. The target of no overflow is still missed (see *Power
-budget and result* below, and the run records of r37 to r53, r54 to r65, r68 to r77 and r78 to r80).
+budget and result* below, and the run records of r37 to r53, r54 to r65, r68 to r77, r78 to r80 and r81 to r83).
 Over the middle of bank 1, 930 nets cross on M6 against about 1,150 tracks;
 most join the first pair's channel to its logic in the gap east of bank 1,
 which the channel's fence keeps out, or the west column to that gap. The
@@ -1175,7 +1175,14 @@ Narrower M6 supply straps (0.16 um), VDD and VSS straps alternating every
 5.4 um, and both (r78 to r80) raised the router's M6 capacity by 5 to 11%,
 which r67's worst static drop of 1.74% against 3% allows, but the edges at bank 1
 lie on gcell rows between the straps, which keep 8 tracks, and the first route
-left 10 to 18 tracks.
+left 10 to 18 tracks. The router has no soft region: a window channel's region
+of the soft type gave r67's layout again (r81). Without the channel regions
+(r82) the first route's wirelength fell by 22%, but the banks' registers left
+the bank row for the middle of the core, setup fell 123 ps short at the
+stage's end and the first route left 7 tracks at the west column's edge; with
+each pair's region widened over the pair and half of each gap (r83), the gates
+that had stood in the gaps pressed against the bank row's south edge, and the
+first route left 20 tracks (run record of r81 to r83).
 
 Spare cells
 ^^^^^^^^^^^

@@ -72,11 +72,20 @@ source flow/scan_replace.tcl
 # Fence units beside their pins and in the bank channels
 # The west column holds the AHB slave with the core side of its crossing, the descriptor skid and
 # the release queue. Each channel holds the address and read registers of the two banks facing it.
+# FLOORPLAN_CHANNEL_FENCE, where set, changes the window bank channels: 'suggested' makes their
+# regions soft, so that other cells may stand in them and their own may leave, 'none' gives them no
+# region at all, and 'pairs' (set in the plan) widens each over its pair and half of each gap.
+set channel_fence [expr {[info exists ::env(FLOORPLAN_CHANNEL_FENCE)] ? $::env(FLOORPLAN_CHANNEL_FENCE) : ""}]
+if {$channel_fence ni {"" suggested none pairs}} {
+  error "floorplan: FLOORPLAN_CHANNEL_FENCE is '$channel_fence', not suggested, none or pairs"
+}
 set regions {}
 foreach entry $floorplan_regions {
   lassign $entry name x1 y1 x2 y2 prefixes
+  set window_channel [string match window_channel* $name]
+  if {$window_channel && $channel_fence eq "none"} continue
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType [expr {$window_channel && $channel_fence eq "suggested" ? "SUGGESTED" : "INCLUSIVE"}]
   odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
   set group [odb::dbGroup_create $block $name]
   $group setType PHYSICAL_CLUSTER

@@ -918,6 +918,39 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - \-
      - stage end 12; not taken
+   * - r81
+     - r67 with soft window channel regions
+     - global route
+     - 0.0
+     - 0
+     - \-
+     - 2 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 1; the same layout as r67; not taken
+   * - r82
+     - r67 without window channel regions
+     - global route
+     - -123.2
+     - -39,403.5
+     - \-
+     - 7 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 12, at bank 0's west edge; first route wirelength -22%; not taken
+   * - r83
+     - r67 with each window pair's region over the pair and half of each gap
+     - global route
+     - -135.8
+     - -45,803.8
+     - \-
+     - 20 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 52, below the bank row and at the counters; not taken
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -946,5 +979,7 @@ the sign-off runs on r67, the layout of release 1.1. ``r68_overflow.rst``
 records what the overflowing edges of r67 and r68 carry and the attempts r68
 to r77, whose switches stay in the Makefile too. ``r78_overflow.rst`` records
 r78 to r80, narrower and sparser M6 supply straps, whose switch stays there
-as well. The figures of
+as well, and ``r81_overflow.rst`` r81 to r83, the window channels' regions
+made soft, left out or widened over the pairs, with a switch of the same
+kind. The figures of
 ``par_lp`` in ``signoff.csv`` are those of the recorded r67 run.

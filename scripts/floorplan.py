@@ -122,6 +122,8 @@ def main():
                         help="width in um of the descriptor skid's region at the west edge of the core")
     parser.add_argument("--top-street", type=float, default=0.0,
                         help="rows in um left free between the window banks and the north edge of the core")
+    parser.add_argument("--pair-fences", action="store_true",
+                        help="fence each pair of window banks' registers over the whole pair and half of each gap beside it")
     args = parser.parse_args()
 
     # Measure the netlist
@@ -258,8 +260,20 @@ def main():
                     ["u_front.u_skid."]))
     regions.append(("west_release", west[0], core[1], west[1], snap_down(0.35 * die[3], ROW),
                     ["u_flow_counters.u_release_queue."]))
+    # With --pair-fences a pair's region reaches from the middle of the gap on one side of the pair
+    # to the middle of the gap on the other (from the west column's edge for the first pair and to
+    # the east strip for the last), over the banks. The bank row then holds only the banks' own
+    # registers and the buffers that join them, and the gates between them and the rest of the
+    # design stand below the bank row, reaching the channels through their mouths, as the channel
+    # widths above assume. In r67 the first pair's gates stood in the gap east of bank 1, and their
+    # wires to the channel crossed the bank on M6, its only horizontal layer.
+    spans = [(left - window_w, right + window_w) for left, right, _ in channels]
     for pair, (left, right, y) in enumerate(channels):
-        regions.append((f"window_channel{pair}", left + HALO, y, right - HALO, core[3],
+        x1, x2 = left + HALO, right - HALO
+        if args.pair_fences:
+            x1 = west_edge if pair == 0 else snap_down((spans[pair - 1][1] + spans[pair][0]) / 2, GRID_X)
+            x2 = east_edge if pair == len(channels) - 1 else snap_down((spans[pair][1] + spans[pair + 1][0]) / 2, GRID_X)
+        regions.append((f"window_channel{pair}", x1, y, x2, core[3],
                         [f"u_front.g_bank[{2 * pair}].u_bank.", f"u_front.g_bank[{2 * pair + 1}].u_bank."]))
 
     # Assign pins to edges and spans, in um from the low end of the edge
