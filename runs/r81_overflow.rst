@@ -96,4 +96,7 @@ lp-gds`` with the committed scripts reran r20's floorplan, which came out
 the same (no later stage of r20 or e01 ran again), and rebuilt r67 from
 synthesis to GDS. The final DEFs kept the checksums of their records
 (SHA-256 9e0864fdda9e45c2... for r20, d83487f124146741... for e01 and
-13115ea1536ae429... for r67). This was not a whole ``make signoff``.
+13115ea1536ae429... for r67). A whole ``make signoff`` from a clean clone
+of a0c8096, which holds the switch, then ended with exit 0 after 44 minutes:
+SIGNOFF PASS at ``par_lp`` (power 123.67 mW, setup +10.9 ps, hold +7.6 ps),
+every project check passed, and the same three final DEFs.
