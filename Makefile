@@ -108,7 +108,15 @@ SPARE_PITCH :=
 # With PLACE_ROUTABILITY set, global placement is routability driven as well (r54); no layout sets
 # it.
 PLACE_ROUTABILITY :=
-export SPARE_PITCH PLACE_ROUTABILITY
+# PLACE_CHANNEL_RELEASE drops the window channels' regions after the first global placement: with
+# 'hold' their registers stay fixed through the incremental placement, with 'free' they move too.
+# PLACE_CHANNEL_DENSITY, in percent, then caps the density in the channels' boxes during that
+# placement. PLACE_BANK_STREET, in percent, caps the density along the bank row's south edge, from
+# the channel mouths' bottom to the banks. No layout sets them (r84 to r88).
+PLACE_CHANNEL_RELEASE :=
+PLACE_CHANNEL_DENSITY :=
+PLACE_BANK_STREET :=
+export SPARE_PITCH PLACE_ROUTABILITY PLACE_CHANNEL_RELEASE PLACE_CHANNEL_DENSITY PLACE_BANK_STREET
 
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(BUILD)/place.hash
@@ -165,7 +173,10 @@ GRT_EDIT_SESSION :=
 # GRT_BUS_LAYERS, a range of routing layers, keeps the window banks' write data bus to it in the
 # global routes (r61); no layout sets it.
 GRT_BUS_LAYERS :=
-export GRT_LAYER_ADJUSTMENTS GRT_MACRO_EXTENSION GRT_EDIT_SESSION GRT_BUS_LAYERS
+# With GRT_FINAL_ROUTE set, the stage ends with a full global route of every net after the repair
+# rounds (r87, r88); no layout sets it.
+GRT_FINAL_ROUTE :=
+export GRT_LAYER_ADJUSTMENTS GRT_MACRO_EXTENSION GRT_EDIT_SESSION GRT_BUS_LAYERS GRT_FINAL_ROUTE
 
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.hash
@@ -719,7 +730,7 @@ $(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.
 $(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
   flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP))$(if $(FLOORPLAN_CHANNEL_GLUE), channel glue $(FLOORPLAN_CHANNEL_GLUE))$(if $(FLOORPLAN_BUS_SPLIT), bus split $(FLOORPLAN_BUS_SPLIT))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros $(FLOORPLAN_CHANNEL_MACROS))$(if $(PDN_M6_STRAPS), m6 straps $(PDN_M6_STRAPS))$(if $(FLOORPLAN_CHANNEL_FENCE), channel fence $(FLOORPLAN_CHANNEL_FENCE)),$(NETLIST)))
 $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/free_test_controls.tcl \
-  flow/scan_stitch.tcl flow/spare_cells.tcl flow/join_regions.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY) $(SPARE_PITCH)$(if $(PLACE_ROUTABILITY), routability $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros),$(RESULTS)/2_floorplan.odb))
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/join_regions.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY) $(SPARE_PITCH)$(if $(PLACE_ROUTABILITY), routability $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros)$(if $(PLACE_CHANNEL_RELEASE), channel release $(PLACE_CHANNEL_RELEASE) $(PLACE_CHANNEL_DENSITY))$(if $(PLACE_BANK_STREET), bank street $(PLACE_BANK_STREET)),$(RESULTS)/2_floorplan.odb))
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))
 $(eval $(call hashed,picture_routed,$(RESULTS)/final.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/6_final.odb))
 $(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/port_reference.tcl flow/clock_report.tcl \
@@ -728,7 +739,7 @@ $(eval $(call hashed,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/corners.tcl flo
   $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP) $(PORT_BUF_REACH),$(RESULTS)/3_place.odb))
 $(eval $(call hashed,grt,$(RESULTS)/4_cts.odb $(FUNC_SDC) flow/corners.tcl flow/global_route.tcl flow/bus_nets.tcl flow/free_test_controls.tcl flow/join_regions.tcl flow/port_buffers.tcl flow/port_reference.tcl flow/clock_report.tcl \
   tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
-  $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP) $(PORT_BUF_REACH)$(if $(GRT_EDIT_SESSION), $(GRT_EDIT_SESSION))$(if $(GRT_BUS_LAYERS), bus $(GRT_BUS_LAYERS)),$(RESULTS)/4_cts.odb))
+  $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUF) $(PORT_BUF_SKIP) $(PORT_BUF_REACH)$(if $(GRT_EDIT_SESSION), $(GRT_EDIT_SESSION))$(if $(GRT_BUS_LAYERS), bus $(GRT_BUS_LAYERS))$(if $(GRT_FINAL_ROUTE), final route),$(RESULTS)/4_cts.odb))
 $(eval $(call hashed,route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl flow/bus_nets.tcl flow/reference_pins.tcl $(PIN_REFERENCE) \
   flow/free_test_controls.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PIN_REFERENCE) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION)$(if $(GRT_BUS_LAYERS), bus $(GRT_BUS_LAYERS)),\
   $(RESULTS)/5_1_grt.odb))

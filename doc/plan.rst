@@ -1153,7 +1153,7 @@ first counter bank's logic stood on both sides of it. On r50 the first route
 leaves 2 tracks, the stage ends with 1, and the route stage's fresh route
 leaves 1, all at bank 1's edges; r67, the layout of release 1.1, is r50 up
 to the route stage. The target of no overflow is still missed (see *Power
-budget and result* below, and the run records of r37 to r53, r54 to r65, r68 to r77, r78 to r80 and r81 to r83).
+budget and result* below, and the run records of r37 to r53, r54 to r65, r68 to r77, r78 to r80, r81 to r83 and r84 to r88).
 Over the middle of bank 1, 930 nets cross on M6 against about 1,150 tracks;
 most join the first pair's channel to its logic in the gap east of bank 1,
 which the channel's fence keeps out, or the west column to that gap. The
@@ -1182,7 +1182,14 @@ the bank row for the middle of the core, setup fell 123 ps short at the
 stage's end and the first route left 7 tracks at the west column's edge; with
 each pair's region widened over the pair and half of each gap (r83), the gates
 that had stood in the gaps pressed against the bank row's south edge, and the
-first route left 20 tracks (run record of r81 to r83).
+first route left 20 tracks (run record of r81 to r83). Dropping the channels'
+regions after the first global placement let the gates that serve a channel
+into its free rows. With the bank registers then free to move (r84) the
+first route had no overflow, but the registers left their banks and setup at
+sign-off kept 0.5 ps; with the registers held (r85) the first route left 1
+track and the overflow moved to the bank row's south edge, and neither a
+density cap in the channels, a full route at the stage's end nor a street
+below the banks cleared it (r86 to r88, run record of r84 to r88).
 
 Spare cells
 ^^^^^^^^^^^

@@ -63,6 +63,15 @@ for {set round 1} {$round <= 2} {incr round} {
   report_by_corner
 }
 
+# Route every net afresh, where GRT_FINAL_ROUTE is set
+# The repair rounds' incremental routes may stop with overflow that a full route of the same nets clears.
+if {[info exists ::env(GRT_FINAL_ROUTE)] && $::env(GRT_FINAL_ROUTE) ne ""} {
+  global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS)/5_1_grt_final_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  puts "grt: timing after the fresh route"
+  report_by_corner
+}
+
 # Repair antennas
 # The kit's LEF has no antenna rules, so the check normally finds nothing to repair.
 set antenna_nets [check_antennas]

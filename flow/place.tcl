@@ -22,11 +22,76 @@ if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) ne ""} {
   }
   lappend place_args -routability_driven
 }
+# Hold down density along the window bank row's south edge, where PLACE_BANK_STREET is set
+# The band runs from the bottom of the channel mouths up to the banks and across the bank row.
+if {[info exists ::env(PLACE_BANK_STREET)] && $::env(PLACE_BANK_STREET) ne ""} {
+  set block [ord::get_db_block]
+  set banks [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_front.g_bank*u_macro}]
+  set bank_boxes [lmap name $banks { [$block findInst $name] getBBox }]
+  set street_x1 [tcl::mathfunc::min {*}[lmap box $bank_boxes { $box xMin }]]
+  set street_x2 [tcl::mathfunc::max {*}[lmap box $bank_boxes { $box xMax }]]
+  set street_y2 [tcl::mathfunc::min {*}[lmap box $bank_boxes { $box yMin }]]
+  set street_y1 $street_y2
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box yMax] == $street_y2} {
+      set street_y1 [expr {min($street_y1, [$box yMin])}]
+    }
+  }
+  if {[llength $banks] != 8 || $street_y1 == $street_y2} {
+    error "place: found [llength $banks] window banks and no channel mouth below them"
+  }
+  set street [odb::dbBlockage_create $block $street_x1 $street_y1 $street_x2 $street_y2]
+  $street setMaxDensity $::env(PLACE_BANK_STREET)
+  set dbu [$block getDbUnitsPerMicron]
+  puts "place: street at [expr {double($street_y1) / $dbu}] to [expr {double($street_y2) / $dbu}] um under $::env(PLACE_BANK_STREET)% density"
+}
 global_placement -timing_driven {*}$place_args -density $::env(PLACE_DENSITY)
 
 # Stitch scan chains by location, then place their end cells
 source flow/scan_stitch.tcl
+
+# Release the window channels' regions, where PLACE_CHANNEL_RELEASE is set
+# The regions then hold the bank registers through the first placement only, and the gates that
+# serve a channel may take its free rows. With 'hold' the registers stay fixed beside their banks
+# through the incremental placement; with 'free' they move with the rest.
+set channel_release [expr {[info exists ::env(PLACE_CHANNEL_RELEASE)] ? $::env(PLACE_CHANNEL_RELEASE) : ""}]
+if {$channel_release ni {"" hold free}} {
+  error "place: PLACE_CHANNEL_RELEASE is '$channel_release', not hold or free"
+}
+set held_registers {}
+if {$channel_release ne ""} {
+  set block [ord::get_db_block]
+  set released 0
+  set channels [lsearch -all -inline -glob [lmap group [$block getGroups] { $group getName }] window_channel*]
+  foreach name $channels {
+    set group [$block findGroup $name]
+    if {$channel_release eq "hold"} {
+      lappend held_registers {*}[$group getInsts]
+    }
+    set region [$group getRegion]
+    if {[info exists ::env(PLACE_CHANNEL_DENSITY)] && $::env(PLACE_CHANNEL_DENSITY) ne ""} {
+      foreach box [$region getBoundaries] {
+        set cap [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $cap setMaxDensity $::env(PLACE_CHANNEL_DENSITY)
+      }
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    incr released
+  }
+  if {$released != 4} {
+    error "place: released $released window channel regions, not 4"
+  }
+  foreach inst $held_registers {
+    $inst setPlacementStatus FIRM
+  }
+  puts "place: released $released window channel regions, [llength $held_registers] of their cells held"
+}
 global_placement -incremental -timing_driven {*}$place_args -density $::env(PLACE_DENSITY)
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 write_db $::env(RESULTS)/3_global.odb
 write_def $::env(RESULTS)/3_global.def
 

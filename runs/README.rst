@@ -951,6 +951,61 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - \-
      - stage end 52, below the bank row and at the counters; not taken
+   * - r84
+     - r67 with the window channel regions dropped after the first global placement
+     - GDS, slack, electrical and power checks
+     - +0.5
+     - 0
+     - +13.5 (FF)
+     - 0 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 4, route stage 1; bank registers left the channels; 123.82 mW; not taken
+   * - r85
+     - r84 with the bank registers held in the channels
+     - GDS, slack, electrical and power checks
+     - +9.8
+     - 0
+     - +11.5 (FF)
+     - 1 track
+     - \-
+     - 51,336
+     - \-
+     - stage end 14, route stage 2, below the bank row; 123.50 mW; not taken
+   * - r86
+     - r85 with the channels' density capped at 40%
+     - global route
+     - 0.0
+     - 0
+     - \-
+     - 3 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 6; not taken
+   * - r87
+     - r85 with a full global route at the global route stage's end
+     - global route
+     - -5.9
+     - -12.4
+     - \-
+     - 1 track
+     - \-
+     - 51,336
+     - \-
+     - stage end 2, below the bank row; not taken
+   * - r88
+     - r87 with a street of 30% density below the bank row
+     - global route
+     - -5.5
+     - -43.1
+     - \-
+     - 6 tracks
+     - \-
+     - 51,336
+     - \-
+     - stage end 7, at the counters, the top row and below the bank row; not taken
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -981,5 +1036,8 @@ to r77, whose switches stay in the Makefile too. ``r78_overflow.rst`` records
 r78 to r80, narrower and sparser M6 supply straps, whose switch stays there
 as well, and ``r81_overflow.rst`` r81 to r83, the window channels' regions
 made soft, left out or widened over the pairs, with a switch of the same
-kind. The figures of
+kind. ``r84_overflow.rst`` records r84 to r88, the window channels' regions
+dropped after the first global placement, with the bank registers free or
+held, a density cap in the channels or below the bank row and a full global
+route at the stage's end, whose switches stay in the Makefile as well. The figures of
 ``par_lp`` in ``signoff.csv`` are those of the recorded r67 run.
