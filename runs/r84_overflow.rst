@@ -139,3 +139,13 @@ overflow stays open; r67 stays the layout of release 1.1, and r85, which
 keeps the floorplan and reaches 123.50 mW with setup +9.8 ps at sign-off,
 is the base for a next attempt, which would need the bank row's south edge
 relieved without moving its overflow elsewhere.
+
+With the switches unset, ``make gds``, ``make eco-layout`` and ``make
+lp-gds`` reran the placement and global route stages of r20 and r67, which
+came out the same (no later stage ran again), and the final DEFs kept their
+checksums (SHA-256 9e0864fdda9e45c2... for r20, d83487f124146741... for e01
+and 13115ea1536ae429... for r67). A whole ``make signoff`` from a clean clone
+of 6b42414, with the locked limits beside it, ended with exit 0 after 41
+minutes: SIGNOFF PASS at ``par_lp`` (30 checks, the lock among them; power
+123.67 mW, setup +10.9 ps, hold +7.6 ps), every project check passed, and
+the same three final DEFs and ``par_lp``'s netlist.
