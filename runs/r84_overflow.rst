@@ -105,6 +105,13 @@ r87    as r85, fresh route at the end    1      2      \-      1,006,163     \- 
 r88    as r87, street below the banks    6      7      \-      1,000,788     \-       \-       \-
 =====  ================================  =====  =====  ======  ============  =======  =======  ========
 
+Two probes were not kept as runs. r84 run again with the switch's final
+wording (``free``) gave the same global placement and global route DEFs
+(SHA-256 ba93acfa... and 57236105...). r85's global route stage run again
+with ``-congestion_iterations 100`` on the repair rounds' incremental routes
+gave the same figures, with 3 rerouting passes each, so that option does not
+set the passes.
+
 The sign-off command's summary of the partial run on r85 (``--only
 slack,electrical,power``, 8 jobs; notes left out):
 
