@@ -190,12 +190,17 @@ and the others were fixed in the plan as below.
      - tables
    * - g3
      - A chunk that passed and holds at ``LIMIT`` issues with the old entry
-       long after a write's OKAY, so the procedure for a fixed outcome did not
-       hold.
+       long after a write's OKAY, and a chunk that waits before its admit is
+       in no flow's count, so neither the OKAY nor the drain releases of the
+       flows mark the point after which a write has a fixed outcome.
      - medium
-     - The procedure now waits for the drain release of every flow that
-       carried the old generation before the write.
-     - generation
+     - The procedure sends a chunk of length zero after the last chunk with
+       the old generation and writes the entry after its error release
+       (code 2), which leaves only after every earlier chunk has read its
+       windows. A drain release does not serve: a chunk that waits before its
+       admit is not in its flow's count.
+     - generation, for a chunk held across a write; the procedure with the
+       chunk of length zero is not run by the bench
    * - g4
      - A window write during the clearing walk gets OKAY and is then cleared
        by the walk.

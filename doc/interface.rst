@@ -153,7 +153,7 @@ Completion
 bits         field       meaning
 ===========  ==========  ======================================================
 [9:0]        flow
-[31:10]      count       segments completed (zero changes nothing)
+[31:10]      count       segments completed (zero changes nothing and sends no release)
 ===========  ==========  ======================================================
 
 Release
@@ -194,15 +194,22 @@ A completion for flow ``f`` with count ``k`` lowers the flow's count by ``k``.
 The admit and the completions that meet on one flow in one cycle are applied
 together: the exact result ``old + n - k0 - k1`` is clamped to the range 0 to
 ``2^24 - 1`` in one step, so the count never wraps. When the result is exactly
-zero and a completion took part, one drain release ``{f, 0, 0}`` is sent. When
+zero and a completion with a nonzero count took part, one drain release
+``{f, 0, 0}`` is sent; a completion of count 0 sends no release. When
 it is below zero, the count becomes zero, ``STATUS`` bit 1 is set, ``f`` is
 written into ``UNDERFLOW_FLOW``, and an error release ``{f, 1, 11}`` is sent
 unless ``old + n`` was zero. Completions from both ports for the same flow in
-one cycle give at most one release.
+one cycle give at most one release. A drain release covers the segments
+admitted so far: a chunk of the flow that has been accepted but still waits
+before its admit is not in the count.
 
 ``cplN_ready`` is low when port N's four-entry queue is full, during a core
 reset and the clearing walk, and when the release queue has no room for three
-more entries. At most one release is sent a cycle, and the engine must take it.
+more entries. The room counts one entry for every completion served in the
+last three cycles, whether it makes a release or not. So with both ports busy
+on different banks and the release queue empty, the ports take about three
+completions every two cycles. At most one release is sent a cycle, and the
+engine must take it.
 
 A chunk is admitted when its flow's count is below ``LIMIT``, and its count
 then grows by ``n``. With ``LIMIT`` at 0 no chunk is admitted, and the first
@@ -292,9 +299,13 @@ for a chunk that passes and then holds at ``LIMIT``.
 A chunk that passed its check and then waits at ``LIMIT`` keeps the entry
 that it read, and issues with it when its flow drains, also after a later write
 to that entry. To move a window to a new generation with a fixed outcome, stop
-sending chunks with the old generation, wait for the drain release of every
-flow that carried them, write the entry, and send chunks with the new
-generation after the OKAY. The testbench accepts either outcome for a chunk
+sending chunks with the old generation, send a chunk of length zero after the
+last of them and wait for its error release (code 2), write the entry, and
+send chunks with the new generation after the OKAY. The error release of the
+chunk of length zero leaves only after every earlier chunk has read its
+windows (section Ordering and collisions). A drain release does not serve,
+because a chunk that has been accepted but waits before its admit is not in
+its flow's count and can still read the entry after the write. The testbench accepts either outcome for a chunk
 accepted before the OKAY, and checks that the chunk's segments, or its
 release, all come from the one entry that it read.
 
@@ -317,6 +328,8 @@ An ERROR response takes two cycles: ``ahb_hresp`` is 1 with
 * a size other than a word, or a misaligned address,
 * an unmapped address,
 * any mapped address while the core is in reset or in its clearing walk.
+
+A staged word answered with ERROR is not stored.
 
 The slave sees the core reset through a two-flop synchronizer, so ERROR starts
 two or three ``fabric_clk`` cycles after ``core_rst_n`` falls. A staged table
@@ -355,7 +368,8 @@ register and bits          access  reset       meaning
 ``STATUS[0]``              RO      1           core ready
 ``STATUS[1]``              R/W1C   0           sticky underflow, cleared by writing 1
 ``STATUS[31:2]``           RO      0
-``UNDERFLOW_FLOW[9:0]``    RO      0           flow of the most recent underflow
+``UNDERFLOW_FLOW[9:0]``    RO      0           flow of the most recent underflow; when both ports
+                                                   underflow in one cycle, it takes port 1's flow
 ``UNDERFLOW_FLOW[31:10]``  RO      0
 ``ID[3:0]``                RO      F           the built ``SPLIT_FANOUT``, 3 to 6
 ``ID[31:4]``               RO      0
@@ -373,10 +387,12 @@ table, one for the weights and three for the window table. A write to any word
 but an entry's last one stores that word in staging. A write to the last word
 (word 1 of a context or weight entry, word 3 of a window entry) writes the
 whole entry at once, from the staged words and this word, to the entry that the
-last word addresses. The staging is per table, not per entry: write an entry's
-words in one sequence with the last word last, because a write to another entry
-of the same table replaces the staged words. Staged words are undefined after a
-fabric reset.
+last word addresses. The last word's write leaves the staged words as they
+are. The staging has a place per word: a write of word ``w`` replaces staged
+word ``w`` only. The staging is per table, not per entry: write an entry's
+words in one sequence with the last word last, because a write of word ``w`` of
+another entry of the same table replaces staged word ``w``. Staged words are
+undefined after a fabric reset.
 
 A table read fetches the whole entry and returns the addressed word. It does
 not see staged words.
@@ -392,9 +408,10 @@ the same entry                        A chunk accepted after the write's OKAY us
                                       accepted before it uses the old or the new entry, depending on
                                       whether its read came first. A chunk reads the context and weights
                                       three cycles before its windows, so it can see a new context with
-                                      old windows: quiesce a communicator's chunks before you rewrite its
-                                      windows. A window's generation follows the same rule (section
-                                      Window generation check).
+                                      old windows: after the communicator's last chunk, send a chunk of
+                                      length zero and wait for its error release (code 2) before you
+                                      rewrite its windows. A window's generation follows the same rule
+                                      (section Window generation check).
 a table write and a stream of         The chunk reads have priority. After eight cycles of waiting,
 chunk reads of the same macro         ``desc_ready`` falls for one cycle and the write is served.
 the admit and completions on one      One write merges them: ``new = old + n - k0 - k1``, clamped as 
@@ -408,7 +425,8 @@ on one bank, other rows               at its queue head. Admits to that bank the
 the three sources of the release      Taken in one cycle in this order: the release caused by port 0's
 queue                                 completion, the one caused by port 1's completion, the one of a
                                       rejected chunk. Releases leave one a cycle in that order, after all
-                                      those of earlier cycles.
+                                      those of earlier cycles. The error releases of rejected chunks leave
+                                      in the order in which the chunks were accepted.
 a ``LIMIT`` write and a held chunk    The held chunk compares with the new limit from the second cycle
                                       after the write is served. The write never waits for the chunk.
 a ``STATUS[1]`` clear and an          The underflow wins and the bit stays set. ``UNDERFLOW_FLOW`` takes
@@ -430,8 +448,12 @@ Resets
 Both reset pins are asynchronous inputs, active low, and reach the logic
 through two-flop synchronizers in each clock domain, so both clocks must run
 while a reset is applied. Hold each reset low for at least four
-``fabric_clk`` cycles (8 ns). The logic of each domain leaves reset two to
-three of its cycles after the pin rises.
+``fabric_clk`` cycles (8 ns). The logic of each domain enters reset two to
+three of its cycles after the pin falls and leaves it two to three of its
+cycles after the pin rises. Until the core logic enters reset, the core ports
+can still transfer, up to the third ``core_clk`` edge after ``core_rst_n``
+falls, and those transfers are abandoned with the rest (section Core reset
+alone).
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -439,7 +461,8 @@ Core reset alone
 All core state is cleared and the clearing walk runs for 256 ``core_clk``
 cycles after the synchronized reset ends. Until the walk ends, ``desc_ready``,
 ``cpl0_ready`` and ``cpl1_ready`` are low, ``segN_valid`` and ``rel_valid`` are
-low, and every mapped AHB address gets ERROR. The walk zeroes every context
+low, and every mapped AHB address gets ERROR. ``cpl0_ready`` and ``cpl1_ready``
+rise with ``desc_ready`` when the walk ends. The walk zeroes every context
 entry, every window entry and every counter word, including the round-robin
 position. ``LIMIT`` returns to 0xFFFFFF, ``STATUS[1]`` and ``UNDERFLOW_FLOW``
 to 0. The weights and the slave's staging keep their contents.

@@ -270,7 +270,10 @@ completion and the one of a rejected chunk, and it sends one a cycle on
 ``rel_valid``. The engine takes every release, so the port has no ready. When
 fewer than three entries are free, counting those on their way through the
 counter pipeline, the queue stops completion service and holds a rejected
-chunk in stage 6.
+chunk in stage 6. An entry on its way is counted for every completion served in
+the last three cycles, whether it makes a release or not, so with both ports
+busy on different banks and the queue empty, the ports take about three
+completions every two cycles.
 
 Configuration
 -------------
