@@ -16,3 +16,9 @@ XPROP_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(THREADS) --seed $(CH
 # Control outputs after reset on the placed netlist, with the kit's cell models as above
 XPROP_NETLIST_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(CHECK_SEED) \
   --top par_xprop_tb
+
+# One run of the testbench on the RTL, in four states, with the run's plusargs given after it
+BENCH_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(THREADS) --seed $(CHECK_SEED) --top par_tb
+
+# The same run on a netlist with the kit's cell models, whose specify blocks are turned off
+BENCH_NETLIST_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(CHECK_SEED) --top par_tb
