@@ -11,7 +11,8 @@ PLACE_DENSITY := 0.60
 include tools/tools.mk
 include tools/layout.mk
 
-RTL_FILES := rtl/par_pkg.sv $(filter-out rtl/par_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FROZEN_RTL_FILES := rtl/par_pkg.sv $(filter-out rtl/par_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(FROZEN_RTL_FILES)
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FUNC_SDC := constraints/par_func.sdc
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -418,7 +419,7 @@ ECO_RESULTS := $(ECO_BUILD)/results
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/synth.v
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(FROZEN_RTL_FILES))
 
 # Synthesis of the frozen RTL again, with a record of its choices
 # The record guides the synthesis of the patched RTL, so that the logic that did not change keeps
@@ -541,6 +542,28 @@ eco-checks: $(ECO_RESULTS)/final.gds
 eco-layout: eco-diff eco-checks
 	$(MAKE) --no-print-directory eco-equiv
 
+# Admit bound on copies of the changed design's RTL, model and testbench
+# The admit compares a flow's count with LIMIT, at most 0xFBFFFF, so that no admit takes a count past
+# 2^24 - 1. The patches in eco/ that follow the window generation check's are applied to a copy of
+# the changed design's patched sources, and the cases are written again from the patched model. The
+# power-recovered layout is built from this copy, and design_lp.json describes it. The changed
+# layout keeps the copy without the bound, from which it was laid out.
+LP_COPY := build/par_lp_rtl
+LP_PATCHES := eco/admit_bound.patch eco/admit_bound_model.patch eco/admit_bound_bench.patch
+LP_RTL_FILES := $(patsubst rtl/%,$(LP_COPY)/rtl/%,$(FROZEN_RTL_FILES))
+
+.PHONY: lp-rtl
+lp-rtl: $(LP_COPY)/patched
+$(LP_COPY)/patched: $(LP_COPY).hash | $(ECO_COPY)/patched
+	@rm -rf $(LP_COPY)
+	@mkdir -p $(LP_COPY)
+	cp -r $(ECO_COPY)/rtl $(ECO_COPY)/model $(ECO_COPY)/tb $(ECO_COPY)/tests $(LP_COPY)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_COPY) -i $(abspath eco/admit_bound.patch)
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_COPY) -i $(abspath eco/admit_bound_model.patch)
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_COPY) -i $(abspath eco/admit_bound_bench.patch)
+	python3 $(LP_COPY)/model/gen_cases.py --out $(LP_COPY)/tests/cases
+	@touch $@
+
 # Power-recovered layout
 # The changed design laid out afresh from the patched RTL, with the closed block's outline and the
 # changed layout's pins, which the route stage takes from its final DEF.
@@ -552,19 +575,22 @@ eco-layout: eco-diff eco-checks
 # and then back to a higher threshold voltage (r35), keeping 30 ps: on port queue paths of weak
 # cells over long wires the layout's extraction read up to 23 ps more slack than sign-off's (r66).
 LP_BUILD := build/par_lp
-LP_SETTINGS := BUILD=$(LP_BUILD) LAYOUT_NAME=par_lp RTL_FILES='$(ECO_RTL_FILES)' CHECK_PACKAGE=$(ECO_COPY)/rtl/par_pkg.sv \
+LP_SETTINGS := BUILD=$(LP_BUILD) LAYOUT_NAME=par_lp RTL_FILES='$(LP_RTL_FILES)' CHECK_PACKAGE=$(LP_COPY)/rtl/par_pkg.sv \
   FLOORPLAN_COUNTER_BACKS=1 SPARE_PITCH=32 GATE_MAX_SINKS=16 GRT_MACRO_EXTENSION=2 GRT_EDIT_SESSION=repairs \
   PIN_REFERENCE=$(ECO_RESULTS)/final.def ECO_SETUP_MARGIN=15 ECO_SIZE_MARGIN=15 ECO_VT_MARGIN=30
 
-lp-%: $(ECO_COPY)/patched
+lp-%: $(LP_COPY)/patched
 	$(MAKE) --no-print-directory $* $(LP_SETTINGS)
 
 # Project checks of the power-recovered layout's final netlist
-# Scan shift, the four-state runs, the SLVT and chain targets, and the full equivalence with the
-# patched RTL. They read the layout as it stands and build nothing.
+# Scan shift, the four-state runs, the SLVT and chain targets, the bench's admit bound run on the
+# RTL and on the final netlist, and the full equivalence with the patched RTL. They read the layout
+# as it stands and build nothing.
 LP_RESULTS := $(LP_BUILD)/results
 lp-checks-final:
 	$(MAKE) --no-print-directory lp-checks CHECK_NETLIST=$(LP_RESULTS)/final.v CHECK_DEF=$(LP_RESULTS)/final.def \
+	  CHECKS=$(LP_BUILD)/checks_final
+	$(MAKE) --no-print-directory lp-check-admit-bound lp-check-admit-bound-netlist CHECK_NETLIST=$(LP_RESULTS)/final.v \
 	  CHECKS=$(LP_BUILD)/checks_final
 	$(MAKE) --no-print-directory lp-equiv-final
 
@@ -720,6 +746,35 @@ check-xprop-netlist: $(CELL_COPIES)/models.done
 	@grep -E "^xprop:" $(CHECKS)/xprop_netlist/sim.log
 	@tail -1 $(CHECKS)/xprop_netlist/sim.log | grep -x "XPROP PASS"
 
+# The bench's admit bound run, on the power-recovered layout's RTL and on its netlist
+# It takes about 4.2 million core cycles, because a flow's count reaches the bound only through
+# segments issued at F a cycle. The sign-off's gate-level check runs every run of the bench on two
+# netlists from four starts, so the run is not among design_lp.json's runs and is checked here
+# (the bench's README in build/par_lp_rtl/tb). Run them as lp-check-admit-bound and
+# lp-check-admit-bound-netlist; the netlist run takes about 8 minutes.
+BOUND_BENCH := $(addprefix $(LP_COPY)/tb/,par_tb_pkg.sv par_tb_scoreboard.sv par_tb_transport.sv par_tb_engine.sv \
+  par_tb_ahb_master.sv par_tb.sv)
+BOUND_PLUSARGS := +test=admit_bound +period_ns=0.943
+.PHONY: check-admit-bound check-admit-bound-netlist
+check-admit-bound: $(LP_COPY)/patched
+	@rm -rf $(CHECKS)/admit_bound
+	@mkdir -p $(CHECKS)/admit_bound
+	$(BENCH_SIM) $(LP_RTL_FILES) sram/*.sv $(BOUND_BENCH) $(BOUND_PLUSARGS) > $(CHECKS)/admit_bound/sim.log 2>&1 \
+	  || { tail -25 $(CHECKS)/admit_bound/sim.log; exit 1; }
+	@grep -E "ns: (64 chunks|[0-9]+ segments|the held|last)" $(CHECKS)/admit_bound/sim.log
+	@! grep -q "BENCH FAIL" $(CHECKS)/admit_bound/sim.log
+	@tail -1 $(CHECKS)/admit_bound/sim.log | grep -x "BENCH PASS"
+
+check-admit-bound-netlist: $(LP_COPY)/patched $(CELL_COPIES)/models.done
+	@test -f $(CHECK_NETLIST) || { echo "check-admit-bound-netlist: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@rm -rf $(CHECKS)/admit_bound_netlist
+	@mkdir -p $(CHECKS)/admit_bound_netlist
+	$(BENCH_NETLIST_SIM) $(CELL_COPIES)/*.v $(MACRO_MODELS) $(CHECK_NETLIST) $(LP_COPY)/rtl/par_pkg.sv $(BOUND_BENCH) \
+	  $(BOUND_PLUSARGS) > $(CHECKS)/admit_bound_netlist/sim.log 2>&1 || { tail -25 $(CHECKS)/admit_bound_netlist/sim.log; exit 1; }
+	@grep -E "ns: (64 chunks|[0-9]+ segments|the held|last)" $(CHECKS)/admit_bound_netlist/sim.log
+	@! grep -q "BENCH FAIL" $(CHECKS)/admit_bound_netlist/sim.log
+	@tail -1 $(CHECKS)/admit_bound_netlist/sim.log | grep -x "BENCH PASS"
+
 # SLVT share, longest chain and utilization
 check-targets:
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST)
@@ -748,7 +803,8 @@ $(eval $(call hashed,eco,$(RESULTS)/5_2_route.odb $(FUNC_SDC) flow/corners.tcl f
   $(RESULTS)/5_2_route.odb))
 $(eval $(call hashed,final,$(RESULTS)/5_3_eco.odb $(FUNC_SDC) flow/corners.tcl flow/final.tcl flow/free_test_controls.tcl flow/port_reference.tcl flow/clock_report.tcl tools/layout.mk \
   tools/layout_hooks.tcl tools/tools.mk,$(THREADS) $(FILL_CELLS),$(RESULTS)/5_3_eco.odb))
-$(eval $(call hashed,eco_rtl,$(RTL_FILES) $(wildcard model/*.py) $(ECO_PATCHES) $(ECO_BENCH),,,$(ECO_BUILD)))
+$(eval $(call hashed,eco_rtl,$(FROZEN_RTL_FILES) $(wildcard model/*.py) $(ECO_PATCHES) $(ECO_BENCH),,,$(ECO_BUILD)))
+$(eval $(call hashed,par_lp_rtl,$(FROZEN_RTL_FILES) $(wildcard model/*.py) $(ECO_PATCHES) $(LP_PATCHES) $(ECO_BENCH),,,build))
 $(eval $(call hashed,eco_closed_synth,$(NETLIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synth_like.tcl tools/tools.mk,\
   $(THREADS) $(MACROS),,$(ECO_BUILD)))
 $(eval $(call hashed,eco_synth,$(ECO_RTL_FILES) $(ECO_CLOSED_DIR)/choices.txt $(FUNC_SDC) tools/synth.tcl tools/synth_like.tcl \

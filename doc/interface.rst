@@ -193,7 +193,9 @@ Completion and release ports
 A completion for flow ``f`` with count ``k`` lowers the flow's count by ``k``.
 The admit and the completions that meet on one flow in one cycle are applied
 together: the exact result ``old + n - k0 - k1`` is clamped to the range 0 to
-``2^24 - 1`` in one step, so the count never wraps. When the result is exactly
+``2^24 - 1`` in one step, so the count never wraps. The admit's bound below
+keeps the result at or under ``2^24 - 1``, so only the clamp at zero acts. When
+the result is exactly
 zero and a completion with a nonzero count took part, one drain release
 ``{f, 0, 0}`` is sent; a completion of count 0 sends no release. When
 it is below zero, the count becomes zero, ``STATUS`` bit 1 is set, ``f`` is
@@ -211,9 +213,18 @@ on different banks and the release queue empty, the ports take about three
 completions every two cycles. At most one release is sent a cycle, and the
 engine must take it.
 
-A chunk is admitted when its flow's count is below ``LIMIT``, and its count
-then grows by ``n``. With ``LIMIT`` at 0 no chunk is admitted, and the first
-chunk holds the pipeline until ``LIMIT`` is raised.
+A chunk is admitted when its flow's count is below ``LIMIT`` and below
+0xFBFFFF, and its count then grows by ``n``. A chunk has at most ``2^18 + 1``
+segments (a 30-bit length at a 4 KB grain), and 0xFBFFFF is
+``2^24 - 2^18 - 1``, so no admit takes a count past ``2^24 - 1``. A ``LIMIT``
+above 0xFBFFFF, its reset value among them, therefore acts as 0xFBFFFF, and
+``LIMIT`` reads back as written. A chunk held at the bound waits like a chunk
+held at ``LIMIT``. With ``LIMIT`` at 0 no chunk is admitted, and the first
+chunk holds the pipeline until ``LIMIT`` is raised. The frozen design and the
+layouts of releases 1.0 and 1.1 compare with ``LIMIT`` alone: there a chunk
+admitted at a count above 0xFBFFFF can take the exact count past
+``2^24 - 1``, the clamp drops the excess, and the flow sends its drain release
+while segments are still outstanding.
 
 Window generation check
 -----------------------
@@ -364,6 +375,7 @@ the first readable access returns after a core reset.
 register and bits          access  reset       meaning
 =========================  ======  ==========  ======================================================
 ``LIMIT[23:0]``            R/W     0xFFFFFF    a chunk is admitted while its flow's count is below it
+                                                   and below 0xFBFFFF; reads back as written
 ``LIMIT[31:24]``           RO      0
 ``STATUS[0]``              RO      1           core ready
 ``STATUS[1]``              R/W1C   0           sticky underflow, cleared by writing 1

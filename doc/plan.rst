@@ -250,7 +250,9 @@ in stage 6. While it holds, completions keep their bank access, and every stage
 that holds a counter value, from its read until its admit, takes each update to
 its row in the cycle in which the bank takes it. No held value can go stale,
 and a held chunk cannot block the completions that it waits for. ``LIMIT``
-resets to its largest value, ``0xFFFFFF``.
+resets to its largest value, ``0xFFFFFF``. The changed design also holds a chunk whose
+flow's count is at 0xFBFFFF or above, so that no admit takes a count past
+``2^24 - 1`` (section Late change: admit bound).
 
 Starvation guard
 ^^^^^^^^^^^^^^^^
@@ -966,6 +968,61 @@ these cases:
 * a mismatched chunk of more than F segments followed by a passing chunk,
 * a window write that changes the generation, before and after its OKAY,
 * no release with code 10 for any byte in bits [127:120].
+
+
+Late change: admit bound
+------------------------
+
+A flow's count holds its segments admitted and not yet completed, in 24 bits,
+and a chunk has up to ``2^18 + 1`` segments (a 30-bit length at a 4 KB grain).
+The frozen design admits a chunk while its flow's count is below ``LIMIT``
+alone, so with ``LIMIT`` above 0xFBFFFF, its reset value among them, an admit
+can take the exact count past ``2^24 - 1``. The merged write clamps it there,
+the excess segments are lost from the count, and the flow's drain release
+leaves while segments are still outstanding; the last of them then
+underflows. The changed design also holds a chunk while its flow's count is at
+0xFBFFFF (``2^24 - 2^18 - 1``) or above, so no admit takes a count past
+``2^24 - 1`` (*Interface*, section Completion and release ports).
+
+==========================  ===========================  ===========================================
+item                        frozen design                changed design
+==========================  ===========================  ===========================================
+admit while the count is    below ``LIMIT``              below ``LIMIT`` and below 0xFBFFFF
+``LIMIT`` read back         as written                   as written
+registers                   as frozen                    ``u_config.admit_limit`` (24 flops) added
+==========================  ===========================  ===========================================
+
+``par_config`` keeps a second copy of ``LIMIT``, ``admit_limit``, written in
+the same cycle as ``LIMIT`` with the written value cut to ``ADMIT_LIMIT_MAX``
+(0xFBFFFF, from ``par_pkg``), and reset to 0xFBFFFF. The flow counters take it
+in place of ``LIMIT`` on their one limit input, so every compare that decides
+an admit uses it: the bank's read, bypass and merged compares and the chunk
+records' copies. The copy is a register like ``LIMIT``, so the compares are no
+deeper, and a held chunk sees a ``LIMIT`` write in the same cycle as before.
+The clamp at ``2^24 - 1`` in the merged write stays, and no admit reaches it.
+
+The change is three more patches in ``eco/``: ``admit_bound.patch`` for the
+RTL, ``admit_bound_model.patch`` for the reference model, whose admit compares
+with the lower of ``LIMIT`` and ``ADMIT_LIMIT_MAX``, and
+``admit_bound_bench.patch`` for the bench, which adds the ``admit_bound`` run.
+``make lp-rtl`` copies the changed design's patched sources to
+``build/par_lp_rtl/``, applies them and writes the cases again from the
+patched model, and ``design_lp.json`` describes the result. The
+power-recovered layout is laid out from this copy (section Power recovery).
+The changed layout e01 stays as it was laid out, from the copy without the
+bound, which ``design_eco.json`` describes.
+
+The ``admit_bound`` run sends 64 chunks of ``2^18`` segments on one flow with
+``LIMIT`` at its reset value and holds the completions back: the 64th chunk
+must hold at a count of ``63 x 2^18``, the completion of every segment but one
+admits it and, with its segments completed too, gives no release, and the last
+completion gives exactly one drain release. It takes about 4.2 million core
+cycles, because the count reaches the bound only through segments issued at F
+a cycle, so it is not among the runs that sign-off repeats on two netlists
+from four starts. ``make lp-check-admit-bound`` runs it on the RTL, and CI
+runs that target. On the changed design without the bound the run fails at
+the 64th chunk, at the false drain release and at the underflow
+(``runs/r89_admit_bound.rst``).
 
 
 Power recovery
