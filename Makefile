@@ -53,6 +53,10 @@ $(NETLIST): $(BUILD)/synth.hash
 # With FLOORPLAN_COUNTER_BACKS set, each pair of counter macros stands back to back with its pins
 # outward; the closed layout leaves it empty, with the pins of a pair facing each other.
 FLOORPLAN_COUNTER_BACKS :=
+# With GLUE_PORT_SIDE set, a gate at a port joins a west column unit's region only where the pin
+# stands at that region (flow/group_glue.tcl); par_lp sets it, the closed layout leaves it empty.
+GLUE_PORT_SIDE :=
+export GLUE_PORT_SIDE
 # The switches below were tried on par_lp's global routing overflow (runs/r54_overflow.rst) and no
 # layout sets them. FLOORPLAN_TOP_STREET, in um, leaves rows free between the window banks and the
 # core's north edge, under a soft blockage (r55, r60).
@@ -576,7 +580,7 @@ $(LP_COPY)/patched: $(LP_COPY).hash | $(ECO_COPY)/patched
 # cells over long wires the layout's extraction read up to 23 ps more slack than sign-off's (r66).
 LP_BUILD := build/par_lp
 LP_SETTINGS := BUILD=$(LP_BUILD) LAYOUT_NAME=par_lp RTL_FILES='$(LP_RTL_FILES)' CHECK_PACKAGE=$(LP_COPY)/rtl/par_pkg.sv \
-  FLOORPLAN_COUNTER_BACKS=1 SPARE_PITCH=32 GATE_MAX_SINKS=16 GRT_MACRO_EXTENSION=2 GRT_EDIT_SESSION=repairs \
+  FLOORPLAN_COUNTER_BACKS=1 GLUE_PORT_SIDE=1 SPARE_PITCH=32 GATE_MAX_SINKS=16 GRT_MACRO_EXTENSION=2 GRT_EDIT_SESSION=repairs \
   PIN_REFERENCE=$(ECO_RESULTS)/final.def ECO_SETUP_MARGIN=15 ECO_SIZE_MARGIN=15 ECO_VT_MARGIN=30
 
 lp-%: $(LP_COPY)/patched
@@ -783,7 +787,7 @@ check-targets:
 # Defined last, so that the settings of every stage are known when they are expanded.
 $(eval $(call hashed,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MACROS)))
 $(eval $(call hashed,floorplan,$(NETLIST) $(FUNC_SDC) scripts/floorplan.py flow/setup.tcl flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP))$(if $(FLOORPLAN_CHANNEL_GLUE), channel glue $(FLOORPLAN_CHANNEL_GLUE))$(if $(FLOORPLAN_BUS_SPLIT), bus split $(FLOORPLAN_BUS_SPLIT))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros $(FLOORPLAN_CHANNEL_MACROS))$(if $(PDN_M6_STRAPS), m6 straps $(PDN_M6_STRAPS))$(if $(FLOORPLAN_CHANNEL_FENCE), channel fence $(FLOORPLAN_CHANNEL_FENCE)),$(NETLIST)))
+  flow/scan_replace.tcl flow/join_regions.tcl flow/group_glue.tcl flow/pdn.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS)$(if $(FLOORPLAN_COUNTER_BACKS), counter backs)$(if $(GLUE_PORT_SIDE), glue port side)$(if $(FLOORPLAN_TOP_STREET), top street $(FLOORPLAN_TOP_STREET))$(if $(FLOORPLAN_BUS_GROUP), bus group $(FLOORPLAN_BUS_GROUP))$(if $(FLOORPLAN_WEST_GAP), west gap)$(if $(FLOORPLAN_DESCRIPTOR_WIDTH), descriptor $(FLOORPLAN_DESCRIPTOR_WIDTH))$(if $(FLOORPLAN_MIDDLE_GAP), middle gap $(FLOORPLAN_MIDDLE_GAP))$(if $(FLOORPLAN_CHANNEL_GLUE), channel glue $(FLOORPLAN_CHANNEL_GLUE))$(if $(FLOORPLAN_BUS_SPLIT), bus split $(FLOORPLAN_BUS_SPLIT))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros $(FLOORPLAN_CHANNEL_MACROS))$(if $(PDN_M6_STRAPS), m6 straps $(PDN_M6_STRAPS))$(if $(FLOORPLAN_CHANNEL_FENCE), channel fence $(FLOORPLAN_CHANNEL_FENCE)),$(NETLIST)))
 $(eval $(call hashed,place,$(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/free_test_controls.tcl \
   flow/scan_stitch.tcl flow/spare_cells.tcl flow/join_regions.tcl tools/tools.mk tools/layout.mk tools/layout_hooks.tcl,$(THREADS) $(PLACE_DENSITY) $(SPARE_PITCH)$(if $(PLACE_ROUTABILITY), routability $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION))$(if $(FLOORPLAN_CHANNEL_MACROS), channel macros)$(if $(PLACE_CHANNEL_RELEASE), channel release $(PLACE_CHANNEL_RELEASE) $(PLACE_CHANNEL_DENSITY))$(if $(PLACE_BANK_STREET), bank street $(PLACE_BANK_STREET)),$(RESULTS)/2_floorplan.odb))
 $(eval $(call hashed,picture,$(RESULTS)/3_place.def flow/picture.tcl tools/tools.mk,,$(RESULTS)/3_place.odb))

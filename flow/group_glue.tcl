@@ -42,6 +42,12 @@ proc group_glue {growing} {
   }
 
   # List each glue cell's neighbours on small nets and the groups that its large nets reach
+  # With GLUE_PORT_SIDE set, a port counts as its pin's region where that is a growing group, and
+  # as outside elsewhere, so that a gate at a pin on another edge stays out. Without it a port
+  # counts as nothing: r89's output gates of seg2_valid and seg7_valid, whose other input comes
+  # from the AHB unit's registers, joined the AHB region 260 um from their east pins, and the
+  # seg7_ready paths to the port queues' clock gates crossed the core twice.
+  set port_side [expr {[info exists ::env(GLUE_PORT_SIDE)] && $::env(GLUE_PORT_SIDE) ne ""}]
   array set marks {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -53,6 +59,15 @@ proc group_glue {growing} {
       }
     }
     if {![llength $cells]} continue
+    if {$port_side} {
+      foreach port [$net getBTerms] {
+        set found [pin_group [$port getName] 5]
+        set side [expr {$found ne "NULL" && [$found getName] in $growing ? [$found getName] : "outside"}]
+        foreach cell $cells {
+          lappend marks($cell) $side
+        }
+      }
+    }
     if {[llength $insts] <= 16} {
       foreach cell $cells {
         lappend glue($cell) {*}$insts
