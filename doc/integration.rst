@@ -159,19 +159,23 @@ Power-recovered layout
 
 ``par_lp`` is the changed design laid out afresh for power, with e01's
 outline, pins and pin order, so that it drops into e01's place from the same
-abstract. It is the layout of release 1.1, and its views in
-``build/par_lp/views/`` are the hand-off from that release on. Its function,
-ports, port budgets and supplies are those of e01.
+abstract. Release 1.1's layout is r67, and release 1.2's is r90, which adds
+the admit bound: a chunk waits while its flow's count is at 0xFBFFFF or
+above (*Interface*, section Completion and release ports). Its views in
+``build/par_lp/views/`` are the hand-off. Its ports, port budgets and
+supplies are those of e01, and its function is e01's with the admit bound.
+With e01 and r67, which compare with ``LIMIT`` alone, keep ``LIMIT`` at
+0xFBFFFF or below.
 What changes for the chip:
 
 =================================  ===============  ===============
-figure (whole sign-off runs)       e01              ``par_lp``, r67
+figure (whole sign-off runs)       e01              ``par_lp``, r90
 =================================  ===============  ===============
-power, workload at TT              129.4 mW         123.67 mW
-core_clk mean arrival, SS          337 ps           296 ps
+power, workload at TT              129.4 mW         123.53 mW
+core_clk mean arrival, SS          337 ps           294 ps
 core_clk mean arrival, TT          243 ps           214 ps
-core_clk mean arrival, FF          190 ps           167 ps
-port registers from the mean, SS   26.6 ps          30.1 ps
+core_clk mean arrival, FF          190 ps           168 ps
+port registers from the mean, SS   26.6 ps          45.6 ps
 =================================  ===============  ===============
 
 The port budgets count from the mean arrival, so the chip's timing of the
@@ -186,7 +190,7 @@ named ``<cluster>_<cell>`` (``spare_2_3_nand2``, for example), with the tie net
 ``<cluster>_tie``. The flip-flop's clock pin is on ``core_clk``. The position
 is the lower left corner of the cluster's row of cells, from the die origin,
 and the region is the fenced region that the cluster stands in. The table is
-generated from the final DEF by ``scripts/spare_table.py``.
+generated from r90's final DEF by ``scripts/spare_table.py``.
 
 =========  =======  =======  ===============  =====
 cluster    x (um)   y (um)   region           cells
@@ -196,36 +200,36 @@ spare_0_1  46.710   17.010                    11
 spare_0_2  78.084   17.010                    11
 spare_0_3  103.032  17.010                    11
 spare_0_4  134.460  17.010                    11
-spare_0_5  171.234  16.740                    11
-spare_0_6  202.176  17.010                    11
-spare_0_7  229.716  17.010                    11
+spare_0_5  171.180  17.010                    11
+spare_0_6  202.122  17.010                    11
+spare_0_7  229.824  17.010                    11
 spare_0_8  264.384  17.280                    11
-spare_1_0  15.984   47.790   west_release     11
+spare_1_0  15.984   47.520   west_release     11
 spare_1_1  47.034   50.760                    11
 spare_1_2  78.084   47.790                    11
 spare_1_3  109.134  47.790                    11
-spare_1_4  140.238  47.520                    11
-spare_1_5  171.234  47.790                    11
-spare_1_6  202.284  47.520                    11
-spare_1_7  233.280  47.520                    11
+spare_1_4  140.184  47.790                    11
+spare_1_5  171.234  47.520                    11
+spare_1_6  202.176  47.520                    11
+spare_1_7  233.334  47.790                    11
 spare_1_8  264.384  47.790                    11
-spare_2_0  15.984   78.570   west_descriptor  11
-spare_2_1  47.034   78.570                    11
-spare_2_2  77.922   78.300                    11
-spare_2_3  109.134  78.300                    11
-spare_2_4  140.022  78.300                    11
-spare_2_5  171.234  78.570                    11
+spare_2_0  15.930   78.570   west_descriptor  11
+spare_2_1  46.926   78.300                    11
+spare_2_2  77.706   78.300                    11
+spare_2_3  109.080  78.300                    11
+spare_2_4  140.130  78.300                    11
+spare_2_5  171.018  78.300                    11
 spare_2_6  202.284  78.570                    11
 spare_2_7  233.172  78.300                    11
-spare_2_8  264.384  78.300                    11
+spare_2_8  264.276  78.300                    11
 spare_3_0  15.984   109.080  west_descriptor  11
-spare_3_1  47.034   108.810  window_channel0  11
+spare_3_1  46.980   108.810  window_channel0  11
 spare_3_2  78.084   109.080                   11
 spare_3_3  109.134  109.080  window_channel1  11
 spare_3_4  140.022  108.810                   11
-spare_3_5  171.234  109.080  window_channel2  11
-spare_3_6  202.230  108.810                   11
-spare_3_7  233.334  109.080  window_channel3  11
+spare_3_5  171.234  108.810  window_channel2  11
+spare_3_6  202.284  109.080                   11
+spare_3_7  233.334  108.810  window_channel3  11
 spare_3_8  264.384  109.080                   11
 spare_4_0  15.984   139.590  west_descriptor  11
 spare_4_1  47.034   139.590  window_channel0  11
@@ -233,8 +237,8 @@ spare_4_2  78.084   139.590                   11
 spare_4_3  109.134  139.590  window_channel1  11
 spare_4_4  140.184  139.590                   11
 spare_4_5  171.234  139.320  window_channel2  11
-spare_4_6  202.284  139.590                   11
-spare_4_7  233.388  139.590  window_channel3  11
+spare_4_6  202.284  139.320                   11
+spare_4_7  233.334  139.320  window_channel3  11
 spare_4_8  264.384  139.320                   11
 spare_5_0  15.984   170.100  west_ahb         11
 spare_5_1  47.034   170.370  window_channel0  11

@@ -1029,8 +1029,12 @@ Power recovery
 --------------
 
 The power-recovered layout ``par_lp`` is the changed design (the frozen RTL
-with the window generation check) laid out afresh, with the pins, pin order
-and outline of e01, so that the NIC places it from the same abstract. Its goal
+with the window generation check and the admit bound) laid out afresh, with
+the pins, pin order and outline of e01, so that the NIC places it from the
+same abstract. r67, the layout of release 1.1, was laid out before the admit
+bound; r90, the layout of release 1.2, with it and with the same settings,
+but for gates at pins on other edges, which it keeps out of the west
+column's regions (``GLUE_PORT_SIDE``, run record of r89 and r90). Its goal
 is 124.0 mW or less at TT on the workload, 5.4 mW under e01's 129.4 mW, with
 the RTL and the constraints unchanged. It is built by ``make lp-gds`` into
 ``build/par_lp`` and judged by ``signoff/par_lp.toml``.
@@ -1249,7 +1253,10 @@ first route had no overflow, but the registers left their banks and setup at
 sign-off kept 0.5 ps; with the registers held (r85) the first route left 1
 track and the overflow moved to the bank row's south edge, and neither a
 density cap in the channels, a full route at the stage's end nor a street
-below the banks cleared it (r86 to r88, run record of r84 to r88).
+below the banks cleared it (r86 to r88, run record of r84 to r88). r90, the
+layout of release 1.2, leaves 6 tracks at the first route, 5 at the stage's
+end and 9 at the route stage, against r67's 2, 1 and 1, from a netlist that
+differs from r67's by the admit bound and the cell mix of a new synthesis.
 
 Spare cells
 ^^^^^^^^^^^
@@ -1365,7 +1372,7 @@ that follows it, and draws 123.88 mW. r37, with the global route stage's edit
 session opened before the repairs, draws 123.87 mW, and r50, with the counter
 macros back to back, 123.72 mW, although its threshold recovery swapped no
 cell (see Leakage and sizing). r67, whose threshold recovery swaps again,
-draws 123.67 mW.
+draws 123.67 mW, and r90, with the admit bound, 123.53 mW.
 What is left to take is small: the 54 spare flip-flops draw 0.07 mW on
 ``core_clk``, and merging the gates of one enable (fix 2) was estimated at
 0.4 mW.

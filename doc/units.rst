@@ -229,5 +229,7 @@ table unit and counter bank writes zero to ``clear_row`` (whole context and
 window entries, counter rows below 128), and ``core_ready`` is low.
 
 Signals from ``par_config`` to the rest of the core: ``core_ready`` (reset and
-walk over), ``count_limit`` (24 bits, resets to its largest value). From the
+walk over), ``count_limit`` (24 bits, resets to its largest value). In the
+changed design the counters take ``admit_limit`` in its place, ``LIMIT`` cut
+to 0xFBFFFF (*Implementation plan*, section Late change: admit bound). From the
 counters to ``par_config``: ``underflow_event`` and ``underflow_flow``.

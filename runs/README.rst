@@ -1006,6 +1006,28 @@ area (standard cells and macros), or the final one for runs that reached GDS.
      - 51,336
      - \-
      - stage end 7, at the counters, the top row and below the bank row; not taken
+   * - r89
+     - c85f086, the admit bound, r67's settings
+     - GDS, sign-off slack, electrical and power
+     - -14.5
+     - -168
+     - \-
+     - 7 tracks
+     - \-
+     - 51,287
+     - 26,105
+     - seg2_valid's and seg7_valid's gates in the AHB region; 7 pins over the slew limit; not taken
+   * - r90
+     - ec6cd7d, r89 with gates at pins on other edges kept out of the west regions
+     - GDS, whole sign-off
+     - +18.1
+     - 0
+     - +10.6 (FF)
+     - 6 tracks
+     - 0
+     - 51,287
+     - 25,939
+     - par_lp: 123.53 mW, 6,957 threshold swaps, SLVT 8.3%; release 1.2
 
 Records of the runs that decided something stand beside this page:
 ``r01_first_placement.rst`` (r01 and r02) and ``r03_placed_timing.rst``
@@ -1039,5 +1061,7 @@ made soft, left out or widened over the pairs, with a switch of the same
 kind. ``r84_overflow.rst`` records r84 to r88, the window channels' regions
 dropped after the first global placement, with the bank registers free or
 held, a density cap in the channels or below the bank row and a full global
-route at the stage's end, whose switches stay in the Makefile as well. The figures of
-``par_lp`` in ``signoff.csv`` are those of the recorded r67 run.
+route at the stage's end, whose switches stay in the Makefile as well. ``r89_admit_bound.rst``
+records r89 and r90, the admit bound laid into ``par_lp`` by a new run, and
+``r90_signoff.txt`` the sign-off runs on r90, the layout of release 1.2. The
+figures of ``par_lp`` in ``signoff.csv`` are those of the recorded r90 run.

@@ -42,17 +42,17 @@ par_lp,bench_flow_update_rate,1
 par_lp,bench_latency_cycles,10
 par_lp,bench_segment_rate,4
 par_lp,bench_split_fanout,4
-par_lp,cell_area_um2,9820.93
+par_lp,cell_area_um2,9767.26
 par_lp,core_area_um2,51316.9
 par_lp,die_area_um2,53336.2
-par_lp,excepted_endpoints,2200
+par_lp,excepted_endpoints,2248
 par_lp,exceptions,18
-par_lp,hold_slack_ns,0.007598
+par_lp,hold_slack_ns,0.010573
 par_lp,max_delays_ns,32.943
 par_lp,period_ns,0.943
-par_lp,power_mw,123.667
+par_lp,power_mw,123.531
 par_lp,segment_rate_per_lane,1
-par_lp,setup_slack_ns,0.010856
-par_lp,synth_cells,51336
-par_lp,timed_endpoints,57638
-par_lp,wire_length_um,970084
+par_lp,setup_slack_ns,0.018061
+par_lp,synth_cells,51287
+par_lp,timed_endpoints,57734
+par_lp,wire_length_um,921361
