@@ -194,11 +194,10 @@ A completion for flow ``f`` with count ``k`` lowers the flow's count by ``k``.
 The admit and the completions that meet on one flow in one cycle are applied
 together: the exact result ``old + n - k0 - k1`` is clamped to the range 0 to
 ``2^24 - 1`` in one step, so the count never wraps. The admit's bound below
-keeps the result at or under ``2^24 - 1``, so only the clamp at zero acts. When
-the result is exactly
-zero and a completion with a nonzero count took part, one drain release
-``{f, 0, 0}`` is sent; a completion of count 0 sends no release. When
-it is below zero, the count becomes zero, ``STATUS`` bit 1 is set, ``f`` is
+keeps the result at or under ``2^24 - 1``, so only the clamp at zero acts.
+When the result is exactly zero and a completion with a nonzero count took
+part, one drain release ``{f, 0, 0}`` is sent; a completion of count 0 sends
+no release. When it is below zero, the count becomes zero, ``STATUS`` bit 1 is set, ``f`` is
 written into ``UNDERFLOW_FLOW``, and an error release ``{f, 1, 11}`` is sent
 unless ``old + n`` was zero. Completions from both ports for the same flow in
 one cycle give at most one release. A drain release covers the segments
@@ -222,7 +221,7 @@ above 0xFBFFFF, its reset value among them, therefore acts as 0xFBFFFF, and
 held at ``LIMIT``. With ``LIMIT`` at 0 no chunk is admitted, and the first
 chunk holds the pipeline until ``LIMIT`` is raised. The frozen design and the
 layouts of releases 1.0 and 1.1 compare with ``LIMIT`` alone: there a chunk
-admitted at a count above 0xFBFFFF can take the exact count past
+admitted at a count of 0xFBFFFF or above can take the exact count past
 ``2^24 - 1``, the clamp drops the excess, and the flow sends its drain release
 while segments are still outstanding.
 
