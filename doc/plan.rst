@@ -233,8 +233,8 @@ to the range 0 to ``2^24 - 1`` in one step:
 * If the result is below zero, the count becomes zero, the sticky underflow
   bit and the underflow flow are recorded in the status registers, and an error
   release with code 11 is queued unless ``old + n`` was zero.
-* If the result is exactly zero and a completion took part, a drain release is
-  queued.
+* If the result is exactly zero and a completion with a nonzero count took
+  part, a drain release is queued.
 
 When both ports complete the same flow in one cycle, at most one release is
 queued.
